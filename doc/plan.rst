@@ -1,0 +1,175 @@
+==================================
+Dandenong-L2MC implementation plan
+==================================
+
+1 Design
+========
+
+Dandenong-L2MC is the Layer-2 multicast resolver for one 3.2 Tb/s ingress
+pipeline of a 25.6 Tb/s switch, built in ASAP7 at 1.2 GHz. Its behaviour at
+the pins is given in the interface specification. This plan gives the levels,
+the partition ports, the pipeline, clocking, floorplan and budgets.
+
+2 Levels
+========
+
+The design has three signed-off levels, listed below.
+
+==============  =========  =============  ===========================================  ===========
+Level           Instances  Planned cells  Macros                                       Top layer
+==============  =========  =============  ===========================================  ===========
+``l2mc``        1          10,000 own     none                                         M7
+``l2mc_lane``   4          21,000         4 x fakeram_256x128, 8 x fakeram_256x64      M6
+``l2mc_update`` 1          19,000         4 x fakeram_256x128, 1 x fakeram7_256x32     M6
+==============  =========  =============  ===========================================  ===========
+
+The lanes are ``u_lane0`` to ``u_lane3`` and the update partition is
+``u_update``. The lane's SRAMs are ``u_ip0`` to ``u_ip3``, ``u_mac0``,
+``u_mac1``, ``u_vlan0``, ``u_vlan1`` and ``u_mask0`` to ``u_mask3``, each an
+``l2mc_sram`` wrapper. The update partition's are ``u_shadow0`` to
+``u_shadow3`` and ``u_alias``.
+
+3 Partition ports
+=================
+
+Every partition port is driven by a register, and every partition input is
+captured by a register before any logic, so no combinational path crosses a
+boundary. Pulses are one ``clk`` cycle wide.
+
+3.1 Lane
+--------
+
+The lane's ports are below.
+
+==================  =====  =====  ================================================
+Port                Dir    Width  Description
+==================  =====  =====  ================================================
+``clk``             in     1      core clock
+``rst_n``           in     1      core reset from the top's distribution register
+``req_valid``       in     1      request from the top's request port
+``req_data``        in     66     request word
+``req_ready``       out    1      lane takes ``req_data`` where ``req_valid`` is high
+``req_cleared``     out    1      level, high once the table clear has ended
+``res_valid``       out    1      result to the top's result buffer
+``res_data``        out    84     result word
+``res_credit``      in     1      pulse, one buffer entry freed in the top
+``upd_valid``       in     1      pulse, write slot broadcast
+``upd_target``      in     4      target: IP way 0 to 3, MAC way 4 and 5, VLAN 6
+                                  and 7, mask 8 to 11, profile 12
+``upd_row``         in     8      row (profile index in bits 4:0)
+``upd_data``        in     128    row data (64-bit macros and profiles take 63:0)
+``evt_lookup``      out    1      pulse, one result written to the queue
+``evt_ip_hit``      out    1      pulse, that result was an IP hit
+``evt_mac_hit``     out    1      pulse, that result was a MAC hit
+``evt_corrected``   out    1      pulse, that lookup corrected a single error
+``evt_ecc_error``   out    1      pulse, that lookup met an uncorrectable error
+``scan_en``         in     1      scan shift enable
+``scan_in``         in     2      scan chain inputs
+``scan_out``        out    2      scan chain outputs
+==================  =====  =====  ================================================
+
+``req_valid``/``req_ready`` is a valid/ready link whose ready is a register:
+``req_ready`` high in a cycle promises that the lane takes the word offered in
+that cycle. ``res_valid`` is sent only against a credit. The lane starts with
+4 credits, spends one for each ``res_valid`` and regains one for each
+``res_credit``.
+
+3.2 Update partition
+--------------------
+
+The update partition's ports are below.
+
+==================  =====  =====  ================================================
+Port                Dir    Width  Description
+==================  =====  =====  ================================================
+``clk``             in     1      core clock
+``rst_n``           in     1      core reset from the top's distribution register
+``cmd_valid``       in     1      command offered
+``cmd_ready``       out    1      idle and cleared: the command is taken
+``cmd_op``          in     4      opcode
+``cmd_way``         in     1      MAC way (CMD[4])
+``cmd_mac_update``  in     1      MAC update (CMD[5])
+``cmd_index``       in     10     CMD[25:16]
+``cmd_data``        in     64     CMD_DATA1:CMD_DATA0
+``cmd_inject``      in     16     ECC_INJECT[15:0]
+``sts_done``        out    1      pulse, the command has ended
+``sts_result``      out    4      result code, valid with ``sts_done``
+``sts_cleared``     out    1      level, high once the table clear has ended
+``upd_valid``       out    1      pulse, write slot broadcast
+``upd_target``      out    4      as at the lane
+``upd_row``         out    8      as at the lane
+``upd_data``        out    128    as at the lane
+``scan_en``         in     1      scan shift enable
+``scan_in``         in     2      scan chain inputs
+``scan_out``        out    2      scan chain outputs
+==================  =====  =====  ================================================
+
+``cmd_valid``/``cmd_ready`` is a valid/ready link whose ready is a register.
+``upd_valid`` pulses are at least 125 cycles apart, the first one no earlier
+than the end of the table clear.
+
+4 Clocks, resets and modes
+==========================
+
+``clk`` runs at 833 ps and ``axi_clk`` at 1,666 ps, generated from ``clk``
+divided by 2 outside the block, with its rising edges on every second rising
+edge of ``clk``. Transfers between the two domains are single-cycle
+synchronous paths in the top, timed at 833 ps. A signal from ``clk`` to
+``axi_clk`` is a level, held until the other side answers, because
+``axi_clk`` samples only every second ``clk`` edge.
+
+Each reset pin feeds a two-stage synchronizer (``l2mc_sync``) in its own
+domain. All flops use synchronous reset. The synchronized core reset passes
+one register in the top and one at the input of each partition before it
+reaches the logic, and more stages where fanout needs them.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is high and
+both clocks run at 10 ns. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
+the wrapper ``l2mc_clock_gate``, whose test enable is ``scan_en``.
+
+5 Lookup pipeline
+=================
+
+A lane never stalls inside its pipeline. Edges are counted from the edge that
+transfers the request at the pins. The stages are below.
+
+====  =======  ===================================================================
+Edge  Place    Registers loaded
+====  =======  ===================================================================
+1     top      request port (two-entry skid buffer)
+2     lane     input register, or the write-slot bubble
+3     lane     four IP bucket rows, two MAC rows, VLAN row and byte select
+4     lane     IP, MAC and VLAN SRAMs capture address (and write data in a slot)
+5     lane     read data: 4 x 128 IP, 2 x 64 MAC, the request's VLAN byte
+6     lane     SEC-DED: eight corrected IP entries, two MAC entries, error flags
+7     lane     key compare: eight IP hits, two MAC hits, router-port mask selected
+8     lane     hit select drives the mask address, which the mask SRAM captures
+9     lane     mask read data (the addressed macro's word)
+10    lane     merge, source-port pruning, result queue
+11    top      result buffer, which drives ``resL_*``
+====  =======  ===================================================================
+
+The result can be taken at edge 12, 11 cycles after the request. The result
+queue holds 16 results. A lane takes a request only when it holds a request
+credit: it starts with 16, spends one for each request taken and regains one
+for each result that leaves for the top. The write data of a slot is held in
+one register from its arrival until the mask write at edge 8, since slots are
+125 cycles apart.
+
+6 Budgets
+=========
+
+The critical paths are budgeted at the slow corner as follows.
+
+==========================================  ============================================
+Path                                        Budget
+==========================================  ============================================
+Cycle                                       833 ps, less 25 ps uncertainty and 5% derate
+SRAM clock to output                        218 ps typical, 240 ps with 10% derate
+West pins to first flop                     291 ps (833 less 542)
+East register to pins, ready pin to flop    453 ps (833 less 380)
+AXI pins to first flop and back             996 ps (1,666 less 670)
+Update broadcast to the farthest lane       one cycle, about 250 um
+Hit select to mask SRAM address             about 510 ps of 808 ps
+Merge stage and status read path            at least 200 ps setup slack, for B0
+==========================================  ============================================
