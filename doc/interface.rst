@@ -180,7 +180,7 @@ Alias count         fakeram7_256x32 (update)     row ``g_m``, way 0 in bits 15:0
 
 A VLAN byte holds the flood mode in bits 2:0 and the profile index in bits
 7:3. An alias record holds the alias count in bits 5:0 and the MAC entry's
-mask index in bits 15:6. ``NUM_PROFILES`` is 16. A profile index of
+mask index in bits 15:6. ``NUM_PROFILES`` is 24. A profile index of
 ``NUM_PROFILES`` or more selects an empty router-port mask.
 
 4 Lookup

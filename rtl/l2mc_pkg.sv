@@ -9,7 +9,7 @@ package l2mc_pkg;
   // ===========================================================================
 
   localparam int NUM_LANES        = 4;
-  localparam int PROFILES         = 16;
+  localparam int PROFILES         = 24;
   localparam int PROFILE_INDEX_W  = 5;
   localparam int MASK_INDEX_W     = 10;
   localparam int PORTS            = 64;
