@@ -173,3 +173,81 @@ Update broadcast to the farthest lane       one cycle, about 250 um
 Hit select to mask SRAM address             about 510 ps of 808 ps
 Merge stage and status read path            at least 200 ps setup slack, for B0
 ==========================================  ============================================
+
+7 Floorplan
+===========
+
+7.1 Die
+-------
+
+The die is a portrait rectangle of about 290 um by 575 um, so that each lane
+spans the die from the parser on the west edge to the replication engine on
+the east edge. From north to south, the partitions are stacked as
+``u_lane0``, ``u_lane1``, ``u_update``, ``u_lane2`` and ``u_lane3``. Lanes 0
+and 1 are placed R0 and lanes 2 and 3 MX, so that every lane's ``upd_*`` pins
+on its south edge face the update partition. The broadcast to lanes 0 and 3
+crosses lanes 1 and 2 on M7, which the partitions leave to the top.
+
+The first sizes are derived below from the planned cell areas and the
+specified utilization. They are replaced by the sizes of the first synthesis.
+
+==============  ============  ==============  ===========  ==============  ===============
+Level           Macro area    Cell area       Utilization  Core            Height in rows
+==============  ============  ==============  ===========  ==============  ===============
+``l2mc_lane``   11,236 um2    about 3,100     52%          255 x 108 um    200
+``l2mc_update`` 5,969 um2     about 2,700     54%          181 x 88.56 um  164
+==============  ============  ==============  ===========  ==============  ===============
+
+Partition heights are whole multiples of two cell rows (0.54 um), so that a
+mirrored lane keeps its supply rails aligned. Plain channels between the
+stacked partitions are at most 12 um wide and hold only the top's routing and
+buffers. The request port registers run along the west edge and the result
+port buffers along the east edge, each strip about 17 um wide so that its
+rows stay over 14 um long and get taps beside the partitions. The register
+port, command path and status registers lie along the south edge, and the
+spaces beside the update partition hold the command path and counters.
+
+7.2 Partitions
+--------------
+
+SRAM pins lie on one 84 um or 42 um edge on M4, so the SRAMs stand upright
+(R0 or MY) in pairs facing each other across pin channels that hold their
+read registers and ECC logic. In a lane, requests enter on the west edge,
+the IP, MAC and VLAN macros sit in the western half next to the hash and
+decode logic, and the mask macros sit in the eastern half, next to the merge
+stage and the result queue on the east edge. The update partition's five
+SRAMs stand upright in one row.
+
+8 Power
+=======
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M7, M8 and M9 straps over the whole die and joins the
+partitions' M6 straps from M7. The static IR drop limit of 2% of the supply
+is shared as 1% for each partition, measured from its own pins, and 1% for
+the top, measured from feed points on the M9 straps every 50 um. For the
+analysis, each 256x128 SRAM takes 1.4 mW, each 256x64 0.9 mW and the 256x32
+0.5 mW.
+
+9 Test and late change
+======================
+
+Every flop is a scan flop, stitched by location within each partition and
+the top, with chains that stay within one clock (doc/interface.rst, section
+8). The shift clock is 100 MHz.
+
+Spare clusters of about 2% of cell area are placed in every partition and the
+top on a grid, so that no cell is more than 25 um from one. Each cluster holds
+small gates with inputs tied, and two scan flops on the clock tree and in the
+chains. In the top, only the clusters next to the status registers hold
+flops. Spares are placed and fixed after global placement, stitched and
+clocked with the other flops, and made don't-touch after the clock tree is
+built. A B0 change clears don't-touch only on the spares that it uses and
+sets it again.
+
+The B0 stepping is prepared in A0. The aliased-MAC flag already reaches the
+merge stage, so change 1 only alters the mask select there. The insert result
+already reaches the top's command status register, so change 2 adds one
+sticky bit, its clear and one read-data OR from spares. Each spare gate can
+cost 90 to 140 ps at SS with 25 um of wire each way, so the merge stage and
+the status read path keep at least 200 ps of setup slack in A0.

@@ -1,0 +1,132 @@
+=============================
+Dandenong-L2MC design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. Each finding below was shown with a
+failing case, and the plan was fixed. The last column names the bench run
+(``+test=NAME``) or flow run that covers it. A second review of the plan added
+findings S1 to S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A MAC entry is written into way 1, then an IP group of that MAC is
+       inserted. The update partition holds neither the way nor the mask index
+       of the entry, so its alias count cannot reach the lanes without
+       destroying the entry.
+     - high
+     - The alias table holds a count and mask index for each of the 512 MAC
+       locations. Inserts and deletes name the MAC way, and the MAC word is
+       rebuilt with new check bits.
+     - ``alias``: 1, 2 and 32 groups on one MAC, then deleted, checked at
+       counts 0, 1, 2 and 32 in every lane
+   * - R2
+     - A VLAN write must rewrite a whole 64-bit row, and nothing holds the
+       seven neighbouring VLANs, so their flood mode and profile are lost.
+     - high
+     - The VLAN command writes one row of eight VLANs. Software keeps the copy.
+     - ``vlan``: neighbouring rows, all eight VLANs of each row checked
+   * - R3
+     - SRAMs keep their contents through a reset and start random, so about
+       half the IP slots look valid, and a core reset during a relocation
+       leaves an entry in two buckets.
+     - high
+     - When a core reset ends, every row of every SRAM is written with zeros
+       in 256 cycles, and the ports refuse transfers until then.
+     - ``resets``: core reset in the middle of a relocating insert, then the
+       same insert and delete; gate-level runs from random and all-ones starts
+       (sign-off gatesim)
+   * - R4
+     - With the bubble taken only at the lanes, a request sampled beside a
+       write slot enters one edge late, and latency reaches 13 cycles.
+     - high
+     - ``reqL_ready`` is low at the pins in the slot's cycle, and hit select
+       drives the mask address directly. Latency is 11 cycles.
+     - ``workload`` and ``slots``: latency of every result, ``latency_cycles``
+       at most 12
+   * - R5
+     - ``resL_ready`` falls for one cycle, and two results sent before the
+       lane sees it are lost in a single top register.
+     - high
+     - A four-entry result buffer in the top, and the lane sends only against
+       its credits.
+     - ``backpressure``: random and single-cycle drops on every lane
+   * - R6
+     - A second insert of a present key stores a second copy with another
+       mask index, and a delete of an absent key can change a count.
+     - medium
+     - Inserts compare their key first and rewrite in place. A delete of an
+       absent key is refused with its own result. Counts change only on a real
+       add or removal.
+     - ``duplicates``
+   * - R7
+     - Spare scan flops made fixed and don't-touch at creation stop the tree
+       builder and the B0 change.
+     - medium
+     - Spares are fixed after global placement, clocked and stitched, and made
+       don't-touch after the clock tree.
+     - flow run through clock tree synthesis with spares (first full pass);
+       B0 placement check of fixed and don't-touch status
+   * - R8
+     - The update partition was planned 63 um high, below its 84 um SRAMs.
+     - high
+     - The update partition is about 181 um by 88.56 um with its SRAMs in one
+       row. The die is about 290 um by 575 um.
+     - first floorplan of each level, held by the floorplan check in CI
+   * - R9
+     - A merge stage closed with 80 ps of slack cannot take a spare gate that
+       costs 90 to 140 ps.
+     - high
+     - The merge stage and the status read path keep at least 200 ps of setup
+       slack in A0.
+     - timing report of those paths in every A0 sign-off and in the B0
+       sign-off
+   * - R10
+     - 12 um port strips leave rows of about 10 um, which get no taps.
+     - medium
+     - The west and east strips are about 17 um wide.
+     - top placement and the tap rule of the early sign-off run
+   * - R11
+     - The top needs about 54 spare clusters, and two flops in each take 2.7%
+       of its cell area.
+     - medium
+     - Only the clusters next to the status registers hold flops.
+     - spare-cell report of the top (share and distance)
+   * - S1
+     - An IP insert names a MAC way whose location holds another group's MAC
+       entry. The alias record has no key, so the rebuilt word replaces that
+       entry.
+     - high
+     - Inserts and deletes carry a MAC update bit (CMD[5]). With it clear, no
+       count or MAC entry changes. Software sets it only where the location
+       holds the group's MAC.
+     - ``alias``: an insert with CMD[5] clear leaves the other group's MAC
+       entry unchanged
+   * - S2
+     - A stalled lane's skid buffer holds two requests when a write slot comes,
+       so a request fills the bubble and the write meets a read at the SRAM.
+     - high
+     - The lane makes the bubble itself: its ready is low at the slot's edge
+       whatever the port holds. The low ready at the pins stays.
+     - ``slots``: a stalled lane at the slot agrees with the other lanes after
+       the write
+   * - S3
+     - A core reset during a command leaves the register port waiting for a
+       completion that never comes, and a register-port reset during a command
+       lets its completion be taken for the next command's.
+     - medium
+     - A core reset ends a running command with result ``aborted``. After a
+       register-port reset, ``CMD`` writes are refused until the running
+       command has completed, and its result is discarded.
+     - ``resets``: each reset alone during a command
