@@ -1,0 +1,82 @@
+# ---------------------------------------------------------------------------
+# tools.mk : tool commands, synthesis and equivalence rules
+# ---------------------------------------------------------------------------
+
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../flow/levels.mk)
+
+# ===========================================================================
+# Commands
+# ===========================================================================
+
+GATESYN        ?= gatesyn
+LAYPNR         ?= /usr/local/bin/laypnr
+EQCHECK        ?= eqcheck
+OPENROAD       ?= openroad
+TOOLS_DIR      := $(FLOW_ROOT)/tools
+
+# the layout tool that runs the flow's stages, and the one that draws
+PNR_EXE        := $(LAYPNR)
+VIEW_EXE       := $(OPENROAD)
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+
+SYNTH_NETLIST_OF = $(FLOW_BUILD)/$(1)/synth/$(1).v
+
+define synthesis_rules
+$(FLOW_BUILD)/$(1)/stamps/synth.sha: FORCE | $(call LEVEL_SDC,$(1))
+	@mkdir -p $$(dir $$@)
+	@{ sha256sum $(FLOW_RTL_SOURCES) $(call LEVEL_SDC,$(1)) $(TOOLS_DIR)/synth.tcl; \
+	   echo '$(SYNTH_LIB_FILES) $(FLOW_DONT_USE) $(FLOW_BLACKBOXES_$(1))'; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(call SYNTH_NETLIST_OF,$(1)): $(FLOW_BUILD)/$(1)/stamps/synth.sha | $(call LEVEL_SDC,$(1))
+	@mkdir -p $(FLOW_BUILD)/$(1)/synth
+	rm -rf $(FLOW_BUILD)/$(1)/synth/stages
+	cd $(FLOW_BUILD)/$(1)/synth && \
+	SYNTH_TOP='$(FLOW_TOP_$(1))' SYNTH_SOURCES='$(FLOW_RTL_SOURCES)' SYNTH_SDC='$(call LEVEL_SDC,$(1))' \
+	SYNTH_LIBS='$(SYNTH_LIB_FILES)' SYNTH_DONT_USE='$(FLOW_DONT_USE)' \
+	SYNTH_BLACKBOXES='$(FLOW_BLACKBOXES_$(1))' SYNTH_NETLIST=$$@ \
+	SYNTH_STAGES=$(FLOW_BUILD)/$(1)/synth/stages SYNTH_REPORTS=$(FLOW_BUILD)/$(1)/synth/reports \
+	NUM_CORES=$(NUM_CORES) \
+	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(FLOW_BUILD)/$(1)/synth/synth.log 2>&1 || \
+	{ tail -30 $(FLOW_BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]|PROOF-001" $(FLOW_BUILD)/$(1)/synth/synth.log || true
+
+.PHONY: synth-$(1)
+synth-$(1): $(call SYNTH_NETLIST_OF,$(1))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# ===========================================================================
+# Equivalence of the partitions
+# ===========================================================================
+
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the real job folder with its inputs one folder below.
+EQ_DIR           = $(FLOW_BUILD)/$(1)/eqcheck
+EQ_WALL_SECONDS ?= 1800
+EQ_LIB_FILES     = $(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS)
+
+define equivalence_rules
+.PHONY: equivalence-$(1) equivalence-$(1)-placed
+equivalence-$(1): $(call SYNTH_NETLIST_OF,$(1))
+	EQ_LIBS='$(EQ_LIB_FILES)' NUM_CORES=$(NUM_CORES) $(TOOLS_DIR)/eqcheck.sh $(call EQ_DIR,$(1))/synth $(FLOW_TOP_$(1)) $(call SYNTH_NETLIST_OF,$(1)) \
+	  $(FLOW_BUILD)/$(1)/synth/stages $(EQ_WALL_SECONDS) $(FLOW_RTL_SOURCES)
+
+equivalence-$(1)-placed: $(FLOW_BUILD)/$(1)/placed.v
+	EQ_LIBS='$(EQ_LIB_FILES)' NUM_CORES=$(NUM_CORES) $(TOOLS_DIR)/eqcheck.sh $(call EQ_DIR,$(1))/placed $(FLOW_TOP_$(1)) $(FLOW_BUILD)/$(1)/placed.v \
+	  $(FLOW_BUILD)/$(1)/synth/stages $(EQ_WALL_SECONDS) $(FLOW_RTL_SOURCES)
+endef
+
+$(foreach level,$(FLOW_PLACED_LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+.PHONY: FORCE
+FORCE:
+
+endif
