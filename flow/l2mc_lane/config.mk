@@ -1,0 +1,23 @@
+# ---------------------------------------------------------------------------
+# config.mk : lane partition flow settings
+# ---------------------------------------------------------------------------
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME            = l2mc_lane
+export DESIGN_NICKNAME        = l2mc_lane
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+
+# The width follows from eight macro columns, four pin channels, the logic
+# between the two macro groups and the port strips. The height is set by the
+# utilization target (cells and macros over core) of the first synthesis, in
+# whole multiples of two rows.
+export DIE_AREA               = 0 0 255.096 106.380
+export CORE_AREA              = 0.540 0.540 254.556 105.840
+export PLACE_DENSITY          = 0.60
+
+# targets held by the floorplan check
+export TARGET_UTILIZATION     = 0.52

@@ -1,0 +1,23 @@
+# ---------------------------------------------------------------------------
+# picture.tcl : pictures of a placed partition
+# ---------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# cells and macros without the grid
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE)_cells.png
+
+# heat maps over the same view
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)_density.png
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $::env(IMAGE)_congestion.png
