@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------------------
+# config.mk : top level flow settings
+# ---------------------------------------------------------------------------
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME            = l2mc
+export DESIGN_NICKNAME        = l2mc
+
+# ===========================================================================
+# Partitions
+# ===========================================================================
+
+# The partitions are hard blocks here. top.mk names their views: the routed
+# partitions' once they exist, placed-stage views before that.
+ifeq ($(strip $(TOP_PARTITION_LEFS)),)
+$(error config.mk: TOP_PARTITION_LEFS is empty; run the top through flow/top.mk)
+endif
+
+export ADDITIONAL_LEFS        = $(TOP_PARTITION_LEFS)
+export ADDITIONAL_LIBS        = $(TOP_PARTITION_SLOW_LIBS)
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(TOP_PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(TOP_PARTITION_FAST_LIBS)
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+
+# Width: west strip, a lane (255.096) and east strip. Height, south to north:
+# south strip, lane 3, lane 2, update partition, lane 1 and lane 0 with the
+# channels between them, and a routing margin for the scan pins.
+#   0.54 + 10.80 + 106.38 + 5.94 + 106.38 + 5.40 + 86.94 + 5.94 + 106.38
+#   + 5.94 + 106.38 + 4.32 + 0.54 = 551.88
+export DIE_AREA               = 0 0 290.520 551.880
+export CORE_AREA              = 0.540 0.540 289.980 551.340
+
+# Strips and channels in um, used by top_floorplan.tcl. Channels run south
+# to north: lane 3 to lane 2, lane 2 to update, update to lane 1, lane 1 to
+# lane 0. Each keeps the pins of the partitions above and below on their
+# tracks and the supply rails of a mirrored lane in step.
+export TOP_WEST_STRIP         = 17.172
+export TOP_SOUTH_STRIP        = 10.800
+export TOP_CHANNELS           = 5.940 5.400 5.940 5.940
+export TOP_NORTH_MARGIN       = 4.320
+
+# width of the register port region, centred in the south strip
+export TOP_REGISTER_WIDTH     = 144.0
+
+export PLACE_DENSITY          = 0.55
+
+export MACRO_PLACEMENT_TCL    = $(PARTITION_FLOW_DIR)/scripts/top_floorplan.tcl
+export PDN_TCL                = $(PARTITION_FLOW_DIR)/scripts/top_pdn.tcl
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+
+export PRE_IO_PLACEMENT_TCL   = $(PARTITION_FLOW_DIR)/scripts/top_pins.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PARTITION_FLOW_DIR)/scripts/top_post_global_place.tcl
+export POST_RESIZE_TCL        = $(PARTITION_FLOW_DIR)/scripts/top_post_resize.tcl
+
+# chains of the top's own flops, in the order of their scan ports
+export TOP_SCAN_CHAINS        = 10:clk 11:axi_clk
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+# The top routes over the partitions on M7; M8 and M9 carry the supply.
+export MAX_ROUTING_LAYER      = M7

@@ -1,0 +1,60 @@
+# ---------------------------------------------------------------------------
+# top_pins.tcl : port sides of the top
+# ---------------------------------------------------------------------------
+
+# Hooks run inside a procedure; these are shared with the procedures below.
+global units
+
+set block [ord::get_db_block]
+set units [expr { double([$block getDbUnitsPerMicron]) }]
+
+proc port_names { args } {
+  set names {}
+  foreach pattern $args {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  if { $names eq "" } {
+    error "top_pins: no port matches $args"
+  }
+  return $names
+}
+
+# The edge span of a lane, from its bottom to its top.
+proc level_with { lane } {
+  set inst [[ord::get_db_block] findInst u_lane$lane]
+  set box [$inst getBBox]
+  return [format "%.3f-%.3f" [expr { [$box yMin] / $::units }] [expr { [$box yMax] / $::units }]]
+}
+
+# A span of the bottom or top edge, as shares of the die's width.
+proc edge_span { edge from to } {
+  set die [[ord::get_db_block] getDieArea]
+  set width [expr { [$die dx] / $::units }]
+  return [format "%s:%.3f-%.3f" $edge [expr { $from * $width }] [expr { $to * $width }]]
+}
+
+# ===========================================================================
+# Sides
+# ===========================================================================
+
+# Requests enter on the west edge and results leave on the east edge, each
+# level with its lane. The register port, clocks and resets face south, the
+# clocks near the middle where the tree starts; scan faces north. The top's
+# own chains run from the north-west corner down the west strip, along the
+# south strip and up the east strip, so they enter west and leave east.
+foreach lane {0 1 2 3} {
+  set_io_pin_constraint -region left:[level_with $lane]  -pin_names [port_names req${lane}_*]
+  set_io_pin_constraint -region right:[level_with $lane] -pin_names [port_names res${lane}_*]
+}
+set_io_pin_constraint -region [edge_span bottom 0.25 0.75] -pin_names [port_names s_axi_*]
+set_io_pin_constraint -region [edge_span bottom 0.46 0.54] -pin_names [port_names clk axi_clk rst_n axi_rst_n]
+
+set own_chains {10 11}
+set through_chains {0 1 2 3 4 5 6 7 8 9}
+set_io_pin_constraint -region [edge_span top 0.00 0.06] -pin_names [port_names {*}[lmap chain $own_chains { format "scan_in\[%d\]" $chain }]]
+set_io_pin_constraint -region [edge_span top 0.94 1.00] -pin_names [port_names {*}[lmap chain $own_chains { format "scan_out\[%d\]" $chain }]]
+set_io_pin_constraint -region top:* -pin_names [port_names scan_en \
+  {*}[lmap chain $through_chains { format "scan_in\[%d\]" $chain }] \
+  {*}[lmap chain $through_chains { format "scan_out\[%d\]" $chain }]]
