@@ -1,0 +1,108 @@
+# ---------------------------------------------------------------------------
+# l2mc_update_func.sdc : update partition constraints, functional mode
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Clocks
+# ===========================================================================
+
+create_clock -name clk -period 833 [get_ports clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ===========================================================================
+# Mode
+# ===========================================================================
+
+# Scan shift is off in functional mode, so scan_in reaches no register.
+set_case_analysis 0 [get_ports scan_en]
+
+# ===========================================================================
+# Derates, drive and load
+# ===========================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so they take twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port delays count from the mean clock arrival at the port registers.
+source /opt/signoff/sdc.tcl
+
+set clk_outside [at_mean_arrival clk]
+
+# ===========================================================================
+# clk: command handshake
+# ===========================================================================
+
+# The top's command register beside the partition drives cmd_valid and
+# takes cmd_ready, sts_done and sts_result within a few gates, so the top
+# keeps half the cycle either way.
+set_input_delay  {*}$clk_outside -max 417 [get_ports cmd_valid]
+set_input_delay  {*}$clk_outside -min 0   [get_ports cmd_valid]
+
+set handshake_outputs [get_ports {cmd_ready sts_done sts_result}]
+
+set_output_delay {*}$clk_outside -max 417 $handshake_outputs
+set_output_delay {*}$clk_outside -min 0   $handshake_outputs
+
+# ===========================================================================
+# clk: command fields
+# ===========================================================================
+
+# The fields are axi_clk registers of the register port on the south edge,
+# up to 250 um away below lanes 2 and 3, and are timed as one clk cycle.
+set field_inputs [get_ports {cmd_op cmd_way cmd_mac_update cmd_index cmd_data cmd_inject}]
+
+set_input_delay  {*}$clk_outside -max 583 $field_inputs
+set_input_delay  {*}$clk_outside -min 0   $field_inputs
+
+# ===========================================================================
+# clk: clear status
+# ===========================================================================
+
+# sts_cleared meets the lanes' clear flags in one AND at the core ready
+# register, which the lanes may draw up to 250 um away.
+set_output_delay {*}$clk_outside -max 500 [get_ports sts_cleared]
+set_output_delay {*}$clk_outside -min 0   [get_ports sts_cleared]
+
+# ===========================================================================
+# clk: write slot broadcast
+# ===========================================================================
+
+# The output registers reach lanes 0 and 3 across the neighbouring lane on
+# M7, and the west strip's request ports, up to 250 um away. With 583 ps at
+# both ends each partition keeps 225 ps, and the flight gets about 360 ps.
+set update_outputs [get_ports {upd_valid upd_target upd_row upd_data}]
+
+set_output_delay {*}$clk_outside -max 583 $update_outputs
+set_output_delay {*}$clk_outside -min 0   $update_outputs
+
+# ===========================================================================
+# clk: reset
+# ===========================================================================
+
+# rst_n comes from the top's distribution register, which may stand up to
+# 250 um away. It is registered again at the partition's input.
+set_input_delay  {*}$clk_outside -max 583 [get_ports rst_n]
+set_input_delay  {*}$clk_outside -min 0   [get_ports rst_n]
+
+# ===========================================================================
+# Scan ports
+# ===========================================================================
+
+set scan_inputs  [get_ports {scan_en scan_in}]
+set scan_outputs [get_ports {scan_out}]
+
+set_input_delay  {*}$clk_outside -max 417 $scan_inputs
+set_input_delay  {*}$clk_outside -min 0   $scan_inputs
+set_output_delay {*}$clk_outside -max 417 $scan_outputs
+set_output_delay {*}$clk_outside -min 0   $scan_outputs

@@ -1,0 +1,30 @@
+#!/bin/sh
+# ---------------------------------------------------------------------------
+# run_early.sh : early constraint and tap checks of every level
+# ---------------------------------------------------------------------------
+
+# Each level is judged on the DEF that CI placed. EARLY_OUT moves the
+# reports, and each level writes to a folder of its own below it.
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=${EARLY_OUT:-build/early}
+status=0
+
+early() {
+  level=$1
+  input=$2
+  if [ ! -s "$input" ]; then
+    echo "run_early.sh: $level: $input is missing or empty" >&2
+    status=1
+    return
+  fi
+  signoff run "signoff/$level.toml" --early "$input" --out "$out/$level" || status=1
+}
+
+early l2mc_lane   build/flow/l2mc_lane/placed.def
+early l2mc_update build/flow/l2mc_update/placed.def
+early l2mc        build/flow/l2mc/placed.def
+
+exit $status

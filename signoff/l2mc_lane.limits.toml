@@ -1,0 +1,29 @@
+# l2mc_lane (partition): limits from the specification
+
+kind = "block"
+kit = "asap7"
+cells = 42000                      # 21000 planned
+
+[limits]
+ir_drop_pct = 1.0                  # partition's share of the 2% per rail
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 1.4
+macro_mw.fakeram_256x64 = 0.9
+
+# Clocks
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.833                  # 1.2 GHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0                   # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.025]
