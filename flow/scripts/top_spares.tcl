@@ -388,7 +388,7 @@ foreach site $sites {
   set prefix [format "spare_%02d" $cluster]
   set tie_net [odb::dbNet_create $block ${prefix}_tie]
 
-  set members [list tie $spare_tie]
+  set members [list tielo $spare_tie]
   set clock_net NULL
   if { [dict exists $flop_clock $cluster] } {
     lappend members flop0 $spare_flop flop1 $spare_flop
@@ -406,7 +406,7 @@ foreach site $sites {
     $inst setPlacementStatus FIRM
     set x [expr { $x + [[$inst getMaster] getWidth] }]
     set spare_area [expr { $spare_area + [master_area $master_name] }]
-    if { $role eq "tie" } {
+    if { $role eq "tielo" } {
       [$inst findITerm L] connect $tie_net
       continue
     }
