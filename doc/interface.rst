@@ -309,7 +309,7 @@ nothing changes.
 
 MAC entries are placed by software, which names the way. A MAC write sets the
 entry (key, mask index, alias count, valid) and the alias record (count and
-mask index) of its location. An insert that adds an entry, or a delete that
+mask index) of its location, also where the valid bit is clear. An insert that adds an entry, or a delete that
 removes one, changes the alias count of the MAC location ``(CMD[4], g_m(MAC
 key))`` by one if CMD[5] is set, and then writes the MAC entry at that
 location again: valid, the key taken from the IP key, the count and mask
@@ -381,14 +381,35 @@ Offset           Name    Type  Fields
 0x100 + 0x20L + 4n  COUNT  RO  counter ``n`` of lane ``L``
 ===============  ======  ====  ===========================================================
 
+Only the listed fields are stored, and every other bit reads 0. A ``CMD``
+write while a command is busy is refused with SLVERR whatever its WSTRB, and
+``CMD`` keeps its old value. A ``CMD`` write with WSTRB[0] clear updates its
+bytes without issuing a command. A command takes its copy of ``CMD_DATA0``,
+``CMD_DATA1`` and ``ECC_INJECT`` when it is issued, so later writes to them do
+not change it.
+
 The counters of each lane are 32 bits wide, wrap, and are cleared by a core
 reset: 0 results, 1 IP hits, 2 MAC hits, 3 results with a corrected error,
-4 results with an uncorrectable error.
+4 results with an uncorrectable error. A lookup counts as corrected or as
+uncorrectable when any of the ten entries that it reads has such an error,
+whether or not that entry is valid. An error in a check bit counts as
+corrected.
+
+6.1 Register port timing
+------------------------
+
+The port takes one write and one read at a time. AWREADY and WREADY rise
+together, one cycle of ``axi_clk`` after both AWVALID and WVALID are high, and
+BVALID follows one cycle after that transfer. ARREADY rises one cycle after
+ARVALID, and RVALID follows one cycle after that transfer. A read and a write
+are in the same cycle when their address transfers fall on the same edge.
 
 ``ECC_INJECT`` is a test feature. While an enable is set, the named bit is
-inverted in the lanes' copy of the entry that an IP insert or a MAC write
-writes (not in the shadow, and not in relocation moves or alias updates).
-Its reset value is 0.
+inverted in the lanes' copy of the entry that an IP insert writes for its own
+key (added or updated) or that a MAC write writes, also one with the valid bit
+clear. The shadow, relocation moves, deletes and alias updates are never
+changed. Where both enables name one bit, the two inversions cancel. Its
+reset value is 0.
 
 7 Resets
 ========
@@ -415,6 +436,12 @@ Reset           Effect
                 result is discarded. ``CMD_STATUS.busy`` reads 1 and ``CMD`` writes are
                 refused with SLVERR until it has completed.
 ==============  ======================================================================
+
+The register port's ready signals follow the core's state one cycle of
+``axi_clk`` late, so a transfer accepted just as a core reset begins completes
+normally. A ``CMD`` write accepted then, or a command whose completion had not
+yet reached ``CMD_STATUS``, ends with result ``aborted``. ``CMD_DATA0``,
+``CMD_DATA1``, ``CMD`` and ``ECC_INJECT`` are cleared by ``axi_rst_n`` only.
 
 No port accepts a transfer while the logic behind it is in reset: ``reqL_ready``
 is low while the core is in reset and during the clear, and the register port's
