@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# top.mk : top level floorplan and placement
+# top.mk : top level from floorplan to layout and views
 # ---------------------------------------------------------------------------
 
 # Included after flow.mk, whose folders, libraries and commands it uses.
@@ -35,6 +35,7 @@ TRIAL_FILES      = $(foreach level,$(TRIAL_LEVELS),$(TRIAL_VIEWS)/$(level).lef $
 TOP_PARTITION_LEFS      = $(foreach level,$(TOP_PARTITIONS),$(call partition_views,$(level))/$(level).lef)
 TOP_PARTITION_SLOW_LIBS = $(foreach level,$(TOP_PARTITIONS),$(call partition_views,$(level))/$(level)_slow.lib)
 TOP_PARTITION_FAST_LIBS = $(foreach level,$(TOP_PARTITIONS),$(call partition_views,$(level))/$(level)_fast.lib)
+TOP_PARTITION_GDS       = $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).gds)
 
 CORNER_LIBS_slow = $(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS)
 CORNER_LIBS_fast = $(call cell_libs,RVT LVT SLVT,FF) $(MACRO_LIBS)
@@ -88,6 +89,8 @@ top_flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_PARTITION_LEFS='$(TOP_PARTITION_LEFS)' \
   TOP_PARTITION_SLOW_LIBS='$(TOP_PARTITION_SLOW_LIBS)' \
   TOP_PARTITION_FAST_LIBS='$(TOP_PARTITION_FAST_LIBS)' \
+  TOP_PARTITION_GDS='$(TOP_PARTITION_GDS)' \
+  TOP_FLOW_SDC=$(TOP_FLOW_SDC) \
   SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v \
   SDC_FILE=$(TOP_RESULTS)/1_2_yosys.sdc \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -154,3 +157,160 @@ picture-l2mc: $(TOP_DIR)/placed.def
 	  $(VIEW_EXE) -exit $(FLOW_SCRIPTS)/picture.tcl > picture.log 2>&1
 
 ci-l2mc: report-l2mc check-l2mc
+
+# ===========================================================================
+# Constraints after placement
+# ===========================================================================
+
+# The flow copy leaves scan_en free, so that the repair after the tree sees
+# the shift paths' hold too; sign-off's modes still hold it. The views take
+# the functional constraints without the driving cells, which the timing
+# model would count into every arc from the clock ports.
+TOP_FLOW_SDC    := $(TOP_DIR)/flow_func.sdc
+TOP_VIEWS_SDC   := $(TOP_DIR)/views_func.sdc
+TOP_VIEWS       := $(TOP_DIR)/views
+TOP_CORNERS     := slow typical fast
+
+# scan_en, free here, would be timed as a clk input of one 833 ps cycle,
+# which no mode asks for: sign-off holds it constant in both modes, and it
+# changes only between shifts of the 10 ns shift clock. The copy gives it
+# 12 cycles of the capturing clock for setup, and keeps its hold check
+# where it was (-end on both, as axi_clk captures it too).
+$(TOP_FLOW_SDC): $(call SDC_FUNC,$(TOP_LEVEL)) $(FLOW_ROOT)/flow/top.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^\([[:space:]]*set_case_analysis[[:space:]].*scan_en.*\)$$/# flow copy: scan_en left free/' $< > $@.new
+	@! grep -q '^[[:space:]]*set_case_analysis.*scan_en' $@.new
+	@{ echo ''; \
+	   echo '# flow copy: scan_en changes only between shifts, 10 ns apart'; \
+	   echo 'set_multicycle_path -setup -end 12 -from [get_ports scan_en]'; \
+	   echo 'set_multicycle_path -hold -end 11 -from [get_ports scan_en]'; } >> $@.new
+	@mv $@.new $@
+
+$(TOP_VIEWS_SDC): $(call SDC_FUNC,$(TOP_LEVEL))
+	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+# ===========================================================================
+# Stages after placement
+# ===========================================================================
+
+TOP_CTS_INPUTS   = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_pre_cts.tcl $(FLOW_SCRIPTS)/top_cts_repair.tcl \
+                   $(FLOW_SCRIPTS)/top_scan_wires.tcl $(TOP_FLOW_SDC)
+TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/top_route_repair.tcl
+TOP_FINAL_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_final_rc.tcl $(TOP_PARTITION_GDS)
+
+define top_stamp
+$(TOP_DIR)/stamps/$(1).sha: FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+$(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
+$(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
+$(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
+$(TOP_DIR)/stamps/cts.sha: $(TOP_FLOW_SDC)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/$(TOP_STAGE).odb
+	$(top_flow_make) do-3_place do-3_place.sdc
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/stamps/cts.sha
+	$(top_flow_make) do-4_1_cts do-4_cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/stamps/route.sha
+	$(top_flow_make) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(top_flow_make) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/stamps/final.sha
+	$(top_flow_make) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+.PHONY: cts-l2mc grt-l2mc route-l2mc gds-l2mc views-top-l2mc
+cts-l2mc: $(TOP_RESULTS)/4_cts.odb
+grt-l2mc: $(TOP_RESULTS)/5_1_grt.odb
+route-l2mc: $(TOP_RESULTS)/5_route.odb
+gds-l2mc: $(TOP_RESULTS)/6_final.gds
+
+# ===========================================================================
+# Views of the top
+# ===========================================================================
+
+# Each corner's model in a session of its own, the abstract with the slow
+# one; netlist, DEF, SPEF and GDS are the final stage's.
+TOP_VIEW_LIBS_slow    = $(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS) $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level)_slow.lib)
+TOP_VIEW_LIBS_typical = $(call cell_libs,RVT LVT SLVT,TT) $(MACRO_LIBS) $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level)_typical.lib)
+TOP_VIEW_LIBS_fast    = $(call cell_libs,RVT LVT SLVT,FF) $(MACRO_LIBS) $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level)_fast.lib)
+
+define top_view_rules
+$(TOP_VIEWS)/$(TOP_LEVEL)_$(1).lib: $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS_SDC) $(FLOW_SCRIPTS)/top_views.tcl
+	@mkdir -p $(TOP_VIEWS)
+	@echo "views: $(TOP_LEVEL) timing, $(1) corner"
+	@cd $(TOP_VIEWS) && \
+	  VIEW_LIBS='$(TOP_VIEW_LIBS_$(1))' VIEW_LEFS='$(TOP_PARTITION_LEFS)' PLATFORM_DIR=$(ASAP7_DIR) \
+	  VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_VIEWS_SDC) \
+	  VIEW_LEVEL=$(TOP_LEVEL) VIEW_CORNER=$(1) VIEW_LIB=$$@ \
+	  VIEW_LEF=$(if $(filter slow,$(1)),$(TOP_VIEWS)/$(TOP_LEVEL).lef) \
+	  $(PNR_EXE) -exit $(FLOW_SCRIPTS)/top_views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 || \
+	  { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
+	@grep -h "top_views:" $(TOP_VIEWS)/$(1).log
+endef
+
+$(foreach corner,$(TOP_CORNERS),$(eval $(call top_view_rules,$(corner))))
+
+$(TOP_VIEWS)/$(TOP_LEVEL).lef: $(TOP_VIEWS)/$(TOP_LEVEL)_slow.lib
+
+define top_view_copy
+$(TOP_VIEWS)/$(TOP_LEVEL).$(1): $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_VIEWS)
+	cp $(TOP_RESULTS)/6_final.$(1) $$@
+endef
+
+$(foreach kind,gds def v spef,$(eval $(call top_view_copy,$(kind))))
+
+views-top-l2mc: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(TOP_LEVEL)_$(corner).lib) \
+                $(foreach kind,lef gds def v spef,$(TOP_VIEWS)/$(TOP_LEVEL).$(kind))
+
+# ===========================================================================
+# Routed top: reports, picture and flat timing
+# ===========================================================================
+
+.PHONY: report-routed-l2mc picture-routed-l2mc flat-timing
+
+# Timing of a stage at one corner a session, so that the generated clock's
+# latency is that corner's alone.
+TOP_REPORT_STAGE ?= 6_final
+report-routed-l2mc: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb
+	@for corner in slow fast; do \
+	  libs='$(TOP_VIEW_LIBS_slow)'; test $$corner = fast && libs='$(TOP_VIEW_LIBS_fast)'; \
+	  cd $(TOP_DIR) && STAGE=$(TOP_REPORT_STAGE) ODB=$(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb \
+	    SDC=$(call SDC_FUNC,$(TOP_LEVEL)) CORNER=$$corner LIBS="$$libs" PLATFORM_DIR=$(ASAP7_DIR) \
+	    SPEF=$(if $(filter 6_final,$(TOP_REPORT_STAGE)),$(TOP_RESULTS)/6_final.spef) \
+	    REPORT=$(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.rpt \
+	    $(PNR_EXE) -exit $(FLOW_SCRIPTS)/top_stage_report.tcl > $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.log 2>&1 || \
+	    { tail -5 $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.log; exit 1; }; \
+	  sed -n '1,/^Worst paths/p' $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.rpt; \
+	done
+
+picture-routed-l2mc: $(TOP_RESULTS)/6_final.gds
+	cd $(TOP_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def \
+	  PLATFORM_DIR=$(ASAP7_DIR) MACRO_LEFS='$(TOP_PARTITION_LEFS)' IMAGE=$(TOP_DIR)/routed \
+	  $(VIEW_EXE) -exit $(FLOW_SCRIPTS)/top_picture.tcl > routed_picture.log 2>&1
+
+# Flat timing across the levels: each level's final netlist and parasitics,
+# in the static timer alone, one corner a session.
+STA_EXE      ?= sta
+FLAT_OUT     ?= $(TOP_DIR)
+FLAT_NETLISTS = $(TOP_VIEWS)/$(TOP_LEVEL).v $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).v)
+FLAT_SPEFS    = u_lane0=$(FLOW_BUILD)/l2mc_lane/views/l2mc_lane.spef u_lane1=$(FLOW_BUILD)/l2mc_lane/views/l2mc_lane.spef \
+                u_lane2=$(FLOW_BUILD)/l2mc_lane/views/l2mc_lane.spef u_lane3=$(FLOW_BUILD)/l2mc_lane/views/l2mc_lane.spef \
+                u_update=$(FLOW_BUILD)/l2mc_update/views/l2mc_update.spef
+flat-timing:
+	@failed=0; for corner in slow fast; do \
+	  libs='$(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS)'; \
+	  test $$corner = fast && libs='$(call cell_libs,RVT LVT SLVT,FF) $(MACRO_LIBS)'; \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP=$(TOP_LEVEL) FLAT_NETLISTS='$(FLAT_NETLISTS)' \
+	    FLAT_TOP_SPEF=$(TOP_VIEWS)/$(TOP_LEVEL).spef FLAT_SPEFS='$(FLAT_SPEFS)' \
+	    FLAT_SDC=$(call SDC_FUNC,$(TOP_LEVEL)) FLAT_REPORT=$(FLAT_OUT)/flat_timing_$$corner.rpt \
+	    $(STA_EXE) -no_splash -exit $(FLOW_ROOT)/scripts/flat_timing.tcl > $(FLAT_OUT)/flat_timing_$$corner.log 2>&1 || failed=1; \
+	  grep "^flat_timing:" $(FLAT_OUT)/flat_timing_$$corner.log || tail -5 $(FLAT_OUT)/flat_timing_$$corner.log; \
+	done; exit $$failed

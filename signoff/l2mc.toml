@@ -15,8 +15,8 @@ update = "build/flow/l2mc_update"
 
 [files]
 synth = "$build/synth/l2mc.v"
-def   = "$build/final/l2mc.def"
-gds   = "$build/final/l2mc.gds"
+def   = "$build/views/l2mc.def"
+gds   = "$build/views/l2mc.gds"
 
 [routing]
 top_supply_layer = "M9"

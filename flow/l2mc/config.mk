@@ -63,8 +63,44 @@ export POST_RESIZE_TCL        = $(PARTITION_FLOW_DIR)/scripts/top_post_resize.tc
 export TOP_SCAN_CHAINS        = 10:clk 11:axi_clk
 
 # ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# The tree balances the top's registers against the partitions' insertion
+# delay, which their timing views carry. The partitions' own pre- and
+# post-tree scripts handle SRAMs, so the top has its own. Port delays follow
+# the built tree, so timing is repaired only after the flow copy of the
+# constraints (scan_en left free) is read again.
+export PRE_CTS_TCL            = $(PARTITION_FLOW_DIR)/scripts/top_pre_cts.tcl
+export POST_CTS_TCL           = $(PARTITION_FLOW_DIR)/scripts/top_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC          ?=
+
+# axi_clk's tree is balanced at this stage this much ahead of clk's, in ps
+# (top_cts_repair.tcl), so that the two meet once routed and extracted.
+export TOP_AXI_EARLY          = 45
+
+# ===========================================================================
 # Routing
 # ===========================================================================
 
 # The top routes over the partitions on M7; M8 and M9 carry the supply.
 export MAX_ROUTING_LAYER      = M7
+export MIN_CLK_ROUTING_LAYER  = M6
+export PRE_GLOBAL_ROUTE_TCL   = $(PARTITION_FLOW_DIR)/scripts/top_global_route.tcl
+
+# Setup and hold are repaired once more on extracted wires after detailed
+# routing, where the port windows of the request inputs lost up to 10 ps of
+# hold against the global route's estimate.
+export POST_DETAIL_ROUTE_TCL  = $(PARTITION_FLOW_DIR)/scripts/top_route_repair.tcl
+
+# ===========================================================================
+# Layout output
+# ===========================================================================
+
+# The partitions' layouts are merged into the top's GDS.
+export ADDITIONAL_GDS         = $(TOP_PARTITION_GDS)
+
+# The platform gives M8 and M9 no resistance, which stops the final drop
+# analysis; top_final_rc.tcl sets them.
+export PRE_FINAL_REPORT_TCL   = $(PARTITION_FLOW_DIR)/scripts/top_final_rc.tcl

@@ -55,6 +55,50 @@ set own_chains {10 11}
 set through_chains {0 1 2 3 4 5 6 7 8 9}
 set_io_pin_constraint -region [edge_span top 0.00 0.06] -pin_names [port_names {*}[lmap chain $own_chains { format "scan_in\[%d\]" $chain }]]
 set_io_pin_constraint -region [edge_span top 0.94 1.00] -pin_names [port_names {*}[lmap chain $own_chains { format "scan_out\[%d\]" $chain }]]
-set_io_pin_constraint -region top:* -pin_names [port_names scan_en \
-  {*}[lmap chain $through_chains { format "scan_in\[%d\]" $chain }] \
-  {*}[lmap chain $through_chains { format "scan_out\[%d\]" $chain }]]
+set_io_pin_constraint -region top:* -pin_names [port_names scan_en]
+
+# ===========================================================================
+# Scan ports of the partitions' chains
+# ===========================================================================
+
+# A partition's scan pins lie on its edge that faces a channel. Each of its
+# chain ports stands on the north edge straight above the pin, so that the
+# wire runs north on M7 over the partitions, with a buffer in each channel
+# (top_scan_wires.tcl), and needs no run along the edge.
+set pin_reach 4.0
+
+# The partition pin on a port's net, through buffers.
+proc partition_pin { port_name } {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        return $iterm
+      }
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        foreach other [$inst getITerms] {
+          if { [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net } {
+            set next [$other getNet]
+          }
+        }
+      }
+    }
+    if { $next eq "" } {
+      break
+    }
+    set net $next
+  }
+  error "top_pins: no partition pin on $port_name"
+}
+
+foreach chain $through_chains {
+  foreach kind {scan_in scan_out} {
+    set port_name "$kind\[$chain\]"
+    set box [[partition_pin $port_name] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $units }]
+    set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr { $x - $pin_reach }] [expr { $x + $pin_reach }]] \
+      -pin_names [port_names $port_name]
+  }
+}

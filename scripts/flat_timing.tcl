@@ -1,0 +1,131 @@
+# ---------------------------------------------------------------------------
+# flat_timing.tcl : timing of the top and partitions as one netlist
+# ---------------------------------------------------------------------------
+
+# One corner a session, so that the generated clock's latency is that
+# corner's alone: setup is judged at the slow corner, hold at the fast one.
+
+proc fail { message } {
+  puts "flat_timing: FAIL $message"
+  exit 1
+}
+
+foreach name {FLAT_CORNER FLAT_LIBS FLAT_NETLISTS FLAT_TOP FLAT_TOP_SPEF FLAT_SPEFS FLAT_SDC FLAT_REPORT} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    fail "$name is not set"
+  }
+}
+set corner $::env(FLAT_CORNER)
+if { $corner ni {slow fast} } {
+  fail "corner $corner is neither slow nor fast"
+}
+
+# ===========================================================================
+# Inputs
+# ===========================================================================
+
+set spefs [list [list "" $::env(FLAT_TOP_SPEF)]]
+foreach pair $::env(FLAT_SPEFS) {
+  lassign [split $pair =] instance file
+  lappend spefs [list $instance $file]
+}
+foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) [lmap item $spefs { lindex $item 1 }] $::env(FLAT_SDC)] {
+  if { ![file readable $file] } {
+    fail "missing input $file"
+  }
+}
+
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+if { ![link_design $::env(FLAT_TOP)] } {
+  fail "the netlists do not link"
+}
+
+foreach item $spefs {
+  lassign $item instance file
+  if { $instance eq "" } {
+    read_spef $file
+  } else {
+    if { [llength [get_cells -quiet $instance]] != 1 } {
+      fail "no instance $instance for $file"
+    }
+    read_spef -path $instance $file
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# ===========================================================================
+# Annotation
+# ===========================================================================
+
+# Every net with a load must have parasitics. The timer also lists drivers
+# whose nets have no load and so no wire (spare gates, unused adder
+# carries); those are counted apart.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+proc has_load { net } {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if { [get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical] } {
+      return 1
+    }
+  }
+  return [expr { [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0 }]
+}
+set unannotated 0
+set unloaded 0
+set listed {}
+foreach line [split $text "\n"] {
+  set name [string trim $line]
+  if { ![string match " *" $line] || $name eq "" } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set net [expr { $pin eq "" ? "" : [get_nets -quiet -of_objects $pin] }]
+  if { $net ne "" && ![has_load $net] } {
+    incr unloaded
+  } else {
+    incr unannotated
+    lappend listed $name
+  }
+}
+
+# ===========================================================================
+# Slack
+# ===========================================================================
+
+set check [expr { $corner eq "slow" ? "max" : "min" }]
+set label [expr { $corner eq "slow" ? "setup" : "hold" }]
+set worst [worst_slack -$check]
+set total [total_negative_slack -$check]
+
+set report [open $::env(FLAT_REPORT) w]
+puts $report [format "%-28s %s" corner $corner]
+puts $report [format "%-28s %10.1f ps" "$label worst slack" $worst]
+puts $report [format "%-28s %10.1f ps" "$label total negative" $total]
+puts $report [format "%-28s %10d" "unannotated nets" $unannotated]
+puts $report [format "%-28s %10d" "nets without load" $unloaded]
+puts $report ""
+foreach name $listed {
+  puts $report "unannotated driver $name"
+}
+close $report
+report_checks -path_delay $check -group_path_count 10 -format end >> $::env(FLAT_REPORT)
+report_checks -path_delay $check -group_path_count 3 -fields {cap slew fanout} -digits 1 >> $::env(FLAT_REPORT)
+
+puts [format "flat_timing: %s %s worst %.1f ps, total %.1f ps, %d unannotated nets" \
+  $corner $label $worst $total $unannotated]
+
+if { $unannotated > 0 } {
+  fail "$unannotated nets have no parasitics"
+}
+if { $worst < 0.0 } {
+  fail [format "%s slack %.1f ps" $label $worst]
+}
+puts "flat_timing: PASS $corner $label"
+exit 0
