@@ -61,11 +61,21 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=relocation",
+      "+test=full",
+      "+test=backpressure",
+      "+test=ecc",
+      "+test=alias",
+      "+test=vlan",
+      "+test=duplicates",
+      "+test=resets",
+      "+test=slots",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/l2mc_model.py",
   "macros": [
     "l2mc_lane",
     "l2mc_update",

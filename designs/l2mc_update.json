@@ -50,11 +50,21 @@
     "data": [],
     "instance": "dut.u_update",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=relocation",
+      "+test=full",
+      "+test=backpressure",
+      "+test=ecc",
+      "+test=alias",
+      "+test=vlan",
+      "+test=duplicates",
+      "+test=resets",
+      "+test=slots",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/l2mc_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32"
