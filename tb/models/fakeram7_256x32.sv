@@ -1,0 +1,35 @@
+// ---------------------------------------------------------------------------
+// fakeram7_256x32.sv : behavioural 256x32 single-port SRAM
+// ---------------------------------------------------------------------------
+
+// A write replaces the whole row. Read data is registered and shows the row
+// as it was before a write at the same edge; an edge with ce_in low leaves
+// rd_out unknown, as the macro's own model does.
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]     addr_in,
+  input  logic           we_in,
+  input  logic [31:0]    wd_in,
+  input  logic           clk,
+  input  logic           ce_in
+);
+
+  logic [31:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && (^we_in === 1'bx || ^addr_in === 1'bx)) begin
+      for (int row = 0; row < 256; row++) begin
+        mem[row] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in === 1'b1) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
