@@ -221,17 +221,22 @@ in 125 cycles.
 
 Latency is counted from the rising edge that transfers the request at the
 pins to the first edge at which the result can be transferred, with
-``resL_ready`` high. It is 11 cycles, and never more than 12, with or without
-write slots. A request that is transferred at edge ``t`` gives its result on
-``resL_valid`` from just after edge ``t+10``.
+``resL_ready`` high. It is 11 cycles, with or without write slots, where the
+result before it has left by edge ``t+10``: a request that is transferred at
+edge ``t`` then gives its result on ``resL_valid`` from just after edge
+``t+10``. After ``resL_ready`` has been low, results waiting in the queue
+leave one a cycle, and a result behind them takes at most 12 cycles once the
+backlog is one deep.
 
 4.3 Back-pressure
 -----------------
 
 Results of a lane leave in the order of their requests. While ``resL_ready``
 is low, results wait in the lane's queue (16 entries) and the top's buffer
-(4 entries). Once these fill, ``reqL_ready`` falls. No request or result is
-lost or repeated, whatever the pattern of ``resL_ready``.
+(4 entries), and up to two more requests wait in the request port, so a lane
+holds at most 22 outstanding requests. Once these fill, ``reqL_ready`` falls.
+No request or result is lost or repeated, whatever the pattern of
+``resL_ready``.
 
 5 Table update
 ==============
@@ -322,9 +327,11 @@ no count.
 5.4 Write slots
 ---------------
 
-Every table write, relocation move and profile write is one write slot. The
-update partition writes the shadow row and broadcasts the write to the four
-lanes at once. Write slots are at least 125 cycles apart.
+Every write to a lane's table, each relocation move and each profile write is
+one write slot. The update partition writes the shadow row and broadcasts the
+write to the four lanes at once. Writes to the alias count table are internal
+to the update partition and take no slot. Write slots are at least 125 cycles
+apart.
 
 A write slot takes one cycle from the request path. If the broadcast leaves
 the update partition in cycle ``k`` (between edges ``k`` and ``k+1``),
@@ -344,7 +351,9 @@ Case                               Outcome
 =================================  ===================================================
 lookup against a write slot        the lookup returns the old or the new entry, and
                                    the order is free; a lookup may see a new IP entry
-                                   with the old group mask of its index
+                                   with the old group mask of its index, and, during
+                                   an insert or delete with CMD[5] set, either of the
+                                   IP and MAC tables updated without the other
 lookup against a relocation move   the lookup finds the key in one or two places and
                                    never misses it; both copies carry one mask index
 two commands                       the second ``CMD`` write is refused with SLVERR
@@ -399,9 +408,11 @@ corrected.
 ------------------------
 
 The port takes one write and one read at a time. AWREADY and WREADY rise
-together, one cycle of ``axi_clk`` after both AWVALID and WVALID are high, and
-BVALID follows one cycle after that transfer. ARREADY rises one cycle after
-ARVALID, and RVALID follows one cycle after that transfer. A read and a write
+together, one cycle of ``axi_clk`` after both AWVALID and WVALID are high, so
+the address and data are transferred at the second ``axi_clk`` edge at which
+both valids are seen. BVALID rises after the next edge, so the response can be
+transferred at the second edge after the address. ARREADY and RVALID follow
+the same timing for reads. A read and a write
 are in the same cycle when their address transfers fall on the same edge.
 
 ``ECC_INJECT`` is a test feature. While an enable is set, the named bit is
@@ -442,6 +453,14 @@ The register port's ready signals follow the core's state one cycle of
 normally. A ``CMD`` write accepted then, or a command whose completion had not
 yet reached ``CMD_STATUS``, ends with result ``aborted``. ``CMD_DATA0``,
 ``CMD_DATA1``, ``CMD`` and ``ECC_INJECT`` are cleared by ``axi_rst_n`` only.
+
+After ``rst_n`` rises at the pin, the lanes take requests from the 264th
+cycle of ``clk``, after the synchronizer, the distribution registers and the
+256-cycle clear, and the register port's ready signals follow within four
+cycles of ``clk``. After ``axi_rst_n`` rises, the first transfer is taken at
+the fifth edge of ``axi_clk``. Bits of ``CMD_DATA0`` and ``CMD_DATA1`` outside
+the command's fields are ignored, and so are CMD[25:21] of a profile write.
+The counters count each event in the cycle that the lane reports it.
 
 No port accepts a transfer while the logic behind it is in reset: ``reqL_ready``
 is low while the core is in reset and during the clear, and the register port's
