@@ -28,12 +28,12 @@ lock:
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_bench_trace.py
 
-# bench, coverage-free function checks and mutants of the top level
+# bench, coverage and mutants of the top level
 bench:
 	$(SIGNOFF) run signoff/l2mc.toml --only lock,design,bench --out $(CI_OUT)/bench
 
 function:
-	$(SIGNOFF) run signoff/l2mc.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	$(SIGNOFF) run signoff/l2mc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 early: place-l2mc_lane place-l2mc_update synth-l2mc
 	EARLY_OUT=$(CI_OUT)/early sh scripts/run_early.sh
