@@ -188,18 +188,22 @@ and 1 are placed R0 and lanes 2 and 3 MX, so that every lane's ``upd_*`` pins
 on its south edge face the update partition. The broadcast to lanes 0 and 3
 crosses lanes 1 and 2 on M7, which the partitions leave to the top.
 
-The first sizes are derived below from the planned cell areas and the
-specified utilization. They are replaced by the sizes of the first synthesis.
+The first sizes were derived from the planned cell areas and the specified
+utilization. The implemented sizes come from the first synthesis (run 001),
+whose cell areas are well below the plan's, and from the SRAM heights, which
+set the partitions' heights. Both are below.
 
-==============  ============  ==============  ===========  ==============  ===============
-Level           Macro area    Cell area       Utilization  Core            Height in rows
-==============  ============  ==============  ===========  ==============  ===============
-``l2mc_lane``   11,236 um2    about 3,100     52%          255 x 108 um    200
-``l2mc_update`` 5,969 um2     about 2,700     54%          181 x 88.56 um  164
-==============  ============  ==============  ===========  ==============  ===============
+==============  ============  ==============  ===========  ==================  ====================
+Level           Macro area    Cell area       Utilization  First size (um)     Implemented (um)
+==============  ============  ==============  ===========  ==================  ====================
+``l2mc_lane``   11,236 um2    2,329 um2       52%          255 x 108           255.096 x 106.38
+``l2mc_update`` 5,969 um2     889 um2         54%          181 x 88.56         151.74 x 86.94
+``l2mc``        none          2,707 um2       none         290 x 575           290.52 x 551.88
+==============  ============  ==============  ===========  ==================  ====================
 
 Partition heights are whole multiples of two cell rows (0.54 um), so that a
-mirrored lane keeps its supply rails aligned. Plain channels between the
+mirrored lane keeps its supply rails aligned. SRAMs stand on multiples of
+2.16 um, so that their M4 pins fall on tracks and the rows line up. Plain channels between the
 stacked partitions are at most 12 um wide and hold only the top's routing and
 buffers. The request port registers run along the west edge and the result
 port buffers along the east edge, each strip about 17 um wide so that its
