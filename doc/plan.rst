@@ -106,7 +106,9 @@ Port                Dir    Width  Description
 
 ``cmd_valid``/``cmd_ready`` is a valid/ready link whose ready is a register.
 ``upd_valid`` pulses are at least 125 cycles apart, the first one no earlier
-than the end of the table clear.
+than the end of the table clear. ``upd_target``, ``upd_row`` and ``upd_data``
+hold their values from the cycle of a pulse until the next pulse, so a lane
+may load them one cycle after it.
 
 4 Clocks, resets and modes
 ==========================

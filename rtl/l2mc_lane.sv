@@ -79,10 +79,13 @@ module l2mc_lane #(
 
   // Slots are at least 125 cycles apart, so the hold register serves the
   // slot from its arrival to the group-mask write without a copy. It is
-  // reset to 0 because the table clear writes its data.
+  // reset to 0 because the table clear writes its data. It loads one edge
+  // after the pulse, from the registered pulse, because the gate's enable
+  // needs its setup ahead of an early gate clock; the update partition holds
+  // upd_target, upd_row and upd_data until its next slot.
   l2mc_clock_gate u_slot_gate (
     .clk     (clk),
-    .enable  (upd_valid || reset),
+    .enable  (slot_arrived || reset),
     .scan_en (scan_en),
     .gclk    (slot_clock)
   );
