@@ -16,10 +16,13 @@ export ADDITIONAL_LEFS        = $(MACRO_LEFS)
 export ADDITIONAL_LIBS        = $(MACRO_LIBS)
 
 # Repair works at both corners; the SRAMs have one view, used at both.
+# Hold loses about 6 ps between global route and extraction, and a block
+# reads 4 to 6 ps worse in flat timing; 15 ps leaves some 10 ps at sign-off.
 export CORNERS                = slow fast
 export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 10
 
 # ===========================================================================
 # Netlist
@@ -55,7 +58,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree
 # ===========================================================================
 
-export POST_CTS_TCL           = $(PARTITION_FLOW_DIR)/scripts/post_cts.tcl
+# The tree is built from BUFx12 with clock wires priced on M5, and the SRAMs
+# hang on the register tree. Port delays follow the built tree, so timing
+# is repaired only after the constraints are read again (cts_repair.tcl).
+export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
+                                -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+                                -max_skew 25 -max_slew 60
+export PRE_CTS_TCL            = $(PARTITION_FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(PARTITION_FLOW_DIR)/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_SDC          = $(call LEVEL_SDC,$(DESIGN_NAME))
 
 # ===========================================================================
 # Routing
@@ -66,6 +78,13 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export MAX_ROUTING_LAYER      = M6
 export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
+
+# ===========================================================================
+# Layout output
+# ===========================================================================
+
+# The SRAMs have no layout of their own.
+export GDS_ALLOW_EMPTY        = fakeram.*
 
 # ===========================================================================
 # Reports

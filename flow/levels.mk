@@ -44,7 +44,13 @@ FLOW_RTL_SOURCES   = $(FLOW_RTL_PACKAGES) $(FLOW_RTL_MODULES)
 # clock-only trial file from its build folder before that.
 SDC_FUNC           = $(FLOW_ROOT)/constraints/$(1)_func.sdc
 SDC_TRIAL          = $(FLOW_BUILD)/$(1)/trial.sdc
-LEVEL_SDC          = $(if $(wildcard $(call SDC_FUNC,$(1))),$(call SDC_FUNC,$(1)),$(call SDC_TRIAL,$(1)))
+LEVEL_SDC          = $(if $(wildcard $(call SDC_FUNC,$(1))),$(call SDC_LAYOUT,$(1)),$(call SDC_TRIAL,$(1)))
+
+# A placed partition's flow reads a copy of its functional constraints with
+# scan_en left free, so that repair sees the shift paths' hold too
+# (flow/backend.mk writes it).
+SDC_FLOW           = $(FLOW_BUILD)/$(1)/flow_func.sdc
+SDC_LAYOUT         = $(if $(filter $(1),$(FLOW_PLACED_LEVELS)),$(call SDC_FLOW,$(1)),$(call SDC_FUNC,$(1)))
 
 # ===========================================================================
 # Libraries

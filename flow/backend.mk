@@ -1,0 +1,113 @@
+# ---------------------------------------------------------------------------
+# backend.mk : partition flow from placement to layout and views
+# ---------------------------------------------------------------------------
+
+BACKEND_INPUTS_CTS   = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/levels.mk \
+                       $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/post_cts.tcl
+BACKEND_INPUTS_ROUTE = $(FLOW_ROOT)/flow/common.mk
+VIEW_CORNERS        := slow typical fast
+VIEW_LIB_slow        = $(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS)
+VIEW_LIB_typical     = $(call cell_libs,RVT LVT SLVT,TT) $(MACRO_LIBS)
+VIEW_LIB_fast        = $(call cell_libs,RVT LVT SLVT,FF) $(MACRO_LIBS)
+
+views_dir            = $(FLOW_BUILD)/$(1)/views
+
+# ===========================================================================
+# Constraints
+# ===========================================================================
+
+# The flow copy drops the functional mode's case analysis on scan_en, so
+# that the flow repairs hold on the shift paths too; sign-off's modes still
+# hold it. The views' copy also drops the driving cells, which the timing
+# model would count into every arc from the clock port.
+define backend_constraints
+$(call SDC_FLOW,$(1)): $(call SDC_FUNC,$(1))
+	@mkdir -p $$(dir $$@)
+	sed -e 's/^\([[:space:]]*set_case_analysis[[:space:]].*scan_en.*\)$$$$/# flow copy: scan_en left free/' $$< > $$@.new
+	@! grep -q '^[[:space:]]*set_case_analysis.*scan_en' $$@.new
+	@mv $$@.new $$@
+
+$(call level_dir,$(1))/views_func.sdc: $(call SDC_FLOW,$(1))
+	sed -e '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+endef
+
+$(foreach level,$(FLOW_PLACED_LEVELS),$(eval $(call backend_constraints,$(level))))
+
+# ===========================================================================
+# Stages after global placement
+# ===========================================================================
+
+# Each stage runs the stock steps on the saved database of the one before.
+# A stage and the ones after it run again when one of its scripts changes.
+define backend_rules
+$(call level_dir,$(1))/stamps/cts.sha: FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(BACKEND_INPUTS_CTS) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(call level_dir,$(1))/stamps/route.sha: FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(BACKEND_INPUTS_ROUTE) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(call results_dir,$(1))/3_place.odb: $(call results_dir,$(1))/$(STAGE_TARGET).odb
+	$(call flow_make,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(call results_dir,$(1))/4_cts.odb: $(call results_dir,$(1))/3_place.odb $(call level_dir,$(1))/stamps/cts.sha
+	$(call flow_make,$(1)) do-4_1_cts do-4_cts
+
+$(call results_dir,$(1))/5_1_grt.odb: $(call results_dir,$(1))/4_cts.odb $(call level_dir,$(1))/stamps/route.sha
+	$(call flow_make,$(1)) do-5_1_grt
+
+$(call results_dir,$(1))/5_route.odb: $(call results_dir,$(1))/5_1_grt.odb
+	$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call results_dir,$(1))/6_final.gds: $(call results_dir,$(1))/5_route.odb
+	$(call flow_make,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+.PHONY: resize-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1) views-$(1)
+resize-$(1): $(call results_dir,$(1))/3_place.odb
+cts-$(1): $(call results_dir,$(1))/4_cts.odb
+grt-$(1): $(call results_dir,$(1))/5_1_grt.odb
+route-$(1): $(call results_dir,$(1))/5_route.odb
+gds-$(1): $(call results_dir,$(1))/6_final.gds
+
+endef
+
+$(foreach level,$(FLOW_PLACED_LEVELS),$(eval $(call backend_rules,$(level))))
+
+# ===========================================================================
+# Hand-off views for the top
+# ===========================================================================
+
+# Each corner's model is written in a session of its own, the abstract with
+# the slow one. Netlist, DEF, SPEF and GDS are the final stage's.
+define view_rules
+$(call views_dir,$(1))/$(1)_$(2).lib: $(call results_dir,$(1))/6_final.gds $(call level_dir,$(1))/views_func.sdc \
+    $(FLOW_SCRIPTS)/hand_off_views.tcl
+	@mkdir -p $(call views_dir,$(1))
+	cd $(call views_dir,$(1)) && \
+	  VIEW_LIBS='$(VIEW_LIB_$(2))' VIEW_ODB=$(call results_dir,$(1))/6_final.odb \
+	  VIEW_SPEF=$(call results_dir,$(1))/6_final.spef VIEW_SDC=$(call level_dir,$(1))/views_func.sdc \
+	  VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_LIB=$$@ \
+	  VIEW_LEF=$(if $(filter slow,$(2)),$(call views_dir,$(1))/$(1).lef) \
+	  $(PNR_EXE) -exit $(FLOW_SCRIPTS)/hand_off_views.tcl > $(call views_dir,$(1))/$(2).log 2>&1 || \
+	  { tail -20 $(call views_dir,$(1))/$(2).log; exit 1; }
+	@grep -h "hand_off_views:" $(call views_dir,$(1))/$(2).log
+endef
+
+define view_copies
+$(call views_dir,$(1))/$(1).$(2): $(call results_dir,$(1))/6_final.gds
+	@mkdir -p $(call views_dir,$(1))
+	cp $(call results_dir,$(1))/6_final.$(2) $$@
+endef
+
+$(foreach level,$(FLOW_PLACED_LEVELS),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,$(FLOW_PLACED_LEVELS),$(foreach kind,gds def v spef,\
+  $(eval $(call view_copies,$(level),$(kind)))))
+
+$(foreach level,$(FLOW_PLACED_LEVELS),$(eval .PHONY: views-$(level)))
+$(foreach level,$(FLOW_PLACED_LEVELS),$(eval views-$(level): \
+  $(foreach corner,$(VIEW_CORNERS),$(call views_dir,$(level))/$(level)_$(corner).lib) \
+  $(foreach kind,gds def v spef,$(call views_dir,$(level))/$(level).$(kind))))
