@@ -75,6 +75,36 @@ cause and the fix.
      - 
      - 
      - 
+   * - 003
+     - ``l2mc_lane``
+     - GDS (L8)
+     - +2.2
+     - 0
+     - +4.4
+     - 1 edge
+     - 0
+     - 18,884
+     - 3,380.2 cells
+   * - 003
+     - ``l2mc_update``
+     - GDS (U4)
+     - +11.3
+     - 0
+     - +13.0
+     - 37 edges
+     - 0
+     - 7,785
+     - 1,200.5 cells
+   * - 004
+     - ``l2mc``
+     - GDS
+     - -55.2
+     - -523.6
+     - -6.8
+     - 56 edges
+     - 0
+     - 21,065
+     - 2,706.6 cells
 
 2 Records
 =========
@@ -83,3 +113,5 @@ cause and the fix.
 
    001_first_synthesis
    002_first_placement
+   003_partitions_to_gds
+   004_top_first_route

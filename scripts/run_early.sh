@@ -3,7 +3,8 @@
 # run_early.sh : early constraint and tap checks of every level
 # ---------------------------------------------------------------------------
 
-# Each level is judged on the DEF that CI placed. EARLY_OUT moves the
+# The partitions are judged on the DEF that CI placed, and the top on its
+# synthesized netlist, since CI does not place it. EARLY_OUT moves the
 # reports, and each level writes to a folder of its own below it.
 
 set -u
@@ -25,6 +26,6 @@ early() {
 
 early l2mc_lane   build/flow/l2mc_lane/placed.def
 early l2mc_update build/flow/l2mc_update/placed.def
-early l2mc        build/flow/l2mc/placed.def
+early l2mc        build/flow/l2mc/synth/l2mc.v
 
 exit $status
