@@ -86,3 +86,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_en", "scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after placement"
+
+# ===========================================================================
+# Structure
+# ===========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["req*_data[28]", "req*_data[29]", "req*_data[30]", "req*_data[31]"]
+reason = "destination bits 31:28 are not examined; every request is an IPv4 multicast group"

@@ -67,6 +67,22 @@ modes     = ["func"]
 input_ns  = [0.0, 0.417]
 output_ns = [0.0, 0.417]
 
+# The chain ports run to the top's scan pins on the north edge, up to 440 um
+# away, whose wire takes about 185 ps of the top's 417 ps at SS: the
+# partition keeps the rest. That wire gives the farther partitions at least
+# 60 ps at FF, and the top adds hold delay for the nearer ones.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.060, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.060, 4.0]
+output_ns = [0.0, 4.0]
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
@@ -93,3 +109,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_en", "scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after placement"
+
+# ===========================================================================
+# Structure
+# ===========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_inject[7]", "cmd_inject[15]"]
+reason = "the command carries ECC_INJECT[15:0] whole, and bits 7 and 15 hold no field"
