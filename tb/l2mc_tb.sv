@@ -29,6 +29,7 @@ module l2mc_tb;
 
   localparam int        WINDOW         = 8;
   localparam int        CLEAR_CYCLES   = 256;
+  localparam int        READY_CYCLES   = 264;
   localparam int        MAX_LATENCY    = 12;
   localparam int        MAX_PENDING    = 22;
 
@@ -164,6 +165,11 @@ module l2mc_tb;
   bit     core_up       = 1'b0;
   longint release_cycle = 0;
   longint up_cycle      = 0;
+
+  // first request of each lane after a core reset
+  bit        reopen       [4];
+  bit        reopen_wait  [4];
+  bit [15:0] reopen_tag   [4];
 
   // ===========================================================================
   // Messages
@@ -355,6 +361,12 @@ module l2mc_tb;
       end
     end
     last_result[lane] = edge_number;
+    if (reopen_wait[lane] && !entry.stale && entry.request[65:50] == reopen_tag[lane]) begin
+      reopen_wait[lane] = 1'b0;
+      if (latency != 11) begin
+        fail($sformatf("lane %0d: first request after the core reset took %0d cycles", lane, latency));
+      end
+    end
 
     results[lane]++;
     ip_hits[lane]        += result[65:64] == CLASS_IP;
@@ -402,7 +414,7 @@ module l2mc_tb;
 
       // stimulus for the coming edge
       if (req_valid[lane] !== 1'b1 || request_moved[lane]) begin
-        if (traffic[lane] && $urandom_range(99) < request_percent[lane]) begin
+        if (traffic[lane] && (reopen[lane] || $urandom_range(99) < request_percent[lane])) begin
           req_valid[lane] = 1'b1;
           req_data[lane]  = make_request(lane);
         end else begin
@@ -426,6 +438,18 @@ module l2mc_tb;
       if (request_moved[lane]) begin
         take_request(lane, req_data[lane], edge_number);
       end
+
+      // first cycle of reqL_ready after a core reset
+      if (reopen[lane] && req_ready[lane] === 1'b1) begin
+        reopen[lane] = 1'b0;
+        if (!request_moved[lane]) begin
+          fail($sformatf("lane %0d: no request taken in the first cycle after the core reset", lane));
+        end else begin
+          reopen_wait[lane] = 1'b1;
+          reopen_tag[lane]  = req_data[lane][65:50];
+        end
+      end
+
       all_low = all_low && req_ready[lane] !== 1'b1;
     end
 
@@ -841,6 +865,13 @@ module l2mc_tb;
     end
   endtask
 
+  // home slot 2 * way + slot
+  function automatic int home_slot(bit [39:0] key);
+    int place;
+    place = tables.find_entry(key);
+    return place < 0 ? -1 : place / 512 * 2 + place % 2;
+  endfunction
+
   function automatic bit bucket_empty(int way, bit [7:0] row);
     return !tables.shadow[way][row][IP_VALID_BIT] && !tables.shadow[way][row][64 + IP_VALID_BIT];
   endfunction
@@ -892,6 +923,10 @@ module l2mc_tb;
     end
     rst_n = 1'b1;
     release_cycle = cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      reopen[lane]      = traffic[lane];
+      reopen_wait[lane] = 1'b0;
+    end
     tables.clear();
     version++;
     for (int lane = 0; lane < 4; lane++) begin
@@ -915,7 +950,7 @@ module l2mc_tb;
         if (!up[lane] && req_ready[lane] === 1'b1) begin
           up[lane] = 1'b1;
           up_count++;
-          if (cycle - release_cycle < CLEAR_CYCLES) begin
+          if (cycle - release_cycle != READY_CYCLES) begin
             fail($sformatf("lane %0d took requests %0d cycles after the core reset", lane, cycle - release_cycle));
           end
         end
@@ -930,6 +965,16 @@ module l2mc_tb;
     end
     core_up  = 1'b1;
     up_cycle = cycle;
+
+    // result of each lane's first request
+    repeat (MAX_LATENCY + 2) @(negedge clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (reopen[lane] || reopen_wait[lane]) begin
+        fail($sformatf("lane %0d: no result for the first request after the core reset", lane));
+      end
+      reopen[lane]      = 1'b0;
+      reopen_wait[lane] = 1'b0;
+    end
   endtask
 
   function automatic void check_refusing(string when);
@@ -1251,9 +1296,12 @@ module l2mc_tb;
     bit [39:0] residents   [8];
     bit [39:0] blockers    [$];
     bit [39:0] middles     [2];
+    bit [39:0] spares      [2];
     bit [31:0] target;
     bit [31:0] rows;
+    bit [31:0] escape;
     bit [7:0]  escape_row;
+    bit [7:0]  spare_row;
     int        escaping    [4] = '{0, 3, 5, 1};
     int        escape_way  [4] = '{2, 3, 3, 1};
     int        stuck       [4] = '{0, 5, 2, 7};
@@ -1318,6 +1366,46 @@ module l2mc_tb;
     delete_key(residents[stuck[3]]);
     insert_key(middles[0], 10'h012);
     insert_key(residents[stuck[3]], 10'h010);
+    probe(60);
+
+    // level-2 relocation of the entry in slot 1
+    // F in slot 0 of the candidate bucket is boxed in; F in slot 1 escapes
+    // to a way-2 bucket that two spare keys held while F was placed.
+    do begin
+      anchor    = fresh_anchor();
+      target    = buckets_of(anchor);
+      rows      = target ^ 32'h3344_4444;
+      spare_row = target[23:16] ^ 8'h5A;
+    end while (!(bucket_empty(0, rows[7:0]) && bucket_empty(1, rows[15:8]) && bucket_empty(2, rows[23:16]) &&
+                 bucket_empty(3, rows[31:24]) && bucket_empty(2, spare_row)));
+    escape = {rows[31:24], spare_row, rows[15:0]};
+    blockers.delete();
+    for (int way = 0; way < 3; way++) begin
+      for (int i = 0; i < 2; i++) begin
+        blockers.push_back(key_in(4'((2 << way) - 1), rows));
+        insert_key(blockers[$], 10'h010);
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      spares[i] = key_in(4'h7, escape);
+      insert_key(spares[i], 10'h010);
+      expect_equal("spare entry's way", tables.find_entry(spares[i]) / 512, 2);
+    end
+    middles[0] = key_in(4'hF, rows);
+    middles[1] = key_in(4'hF, escape);
+    for (int i = 0; i < 2; i++) begin
+      insert_key(middles[i], 10'h012);
+      expect_equal("middle entry's place", home_slot(middles[i]), 6 + i);
+    end
+    delete_key(spares[1]);
+    fill_neighbourhood(anchor, 1, 3, rows[31:24], 10'h010, residents);
+    pool_neighbourhood(anchor, residents);
+    pool_add(middles[0]);
+    pool_add(middles[1]);
+    insert_key(anchor, 10'h011);
+    expect_equal("relocation level", tables.last_level, 2);
+    expect_equal("first moved entry", tables.last_moved[0], middles[1]);
+    expect_equal("second moved entry", tables.last_moved[1], residents[1]);
     probe(60);
     drain();
   endtask
@@ -1744,6 +1832,23 @@ module l2mc_tb;
     delete_key(moved);
     probe(20);
 
+    // present key in every home slot
+    anchor = fresh_anchor();
+    fill_neighbourhood(anchor, 0, 4, 8'd0, 10'h001, residents);
+    pool_neighbourhood(anchor, residents);
+    for (int i = 0; i < 8; i++) begin
+      expect_equal("home slot of the resident", home_slot(residents[i]), i);
+      insert_key(residents[i], 10'h002);
+      expect_equal($sformatf("repeated insert in home slot %0d", i), pending_code, RESULT_UPDATED);
+      probe(24);
+      delete_key(residents[i]);
+      expect_equal($sformatf("delete in home slot %0d", i), pending_code, RESULT_DELETED);
+      probe(24);
+      insert_key(residents[i], 10'h003);
+      expect_equal("resident back in its slot", home_slot(residents[i]), i);
+    end
+    probe(24);
+
     // one MAC key in both ways
     key = new_key(12'h124);
     pool.delete();
@@ -1768,9 +1873,12 @@ module l2mc_tb;
     bit [31:0] target;
     bit [31:0] value;
     bit [1:0]  response;
+    bit [1:0]  write_response;
     longint    accepted;
     longint    taken;
+    longint    write_taken;
     int        start_bubbles;
+    int        start_drops;
     int        axi_edges;
 
     write_mask(10'h0F0, 64'hF0);
@@ -1785,7 +1893,10 @@ module l2mc_tb;
     idle(100);
 
     // core reset in mid-traffic
+    // A write and a read wait at the register port through the reset and
+    // the clear, and both must be taken at its first ready edge.
     write_reg(REG_DATA0, 32'h1357_9BDF);
+    write_reg(REG_DATA1, 32'h0F0F_0F0F);
     set_inject(16'h0005);
     accepted = -1;
     fork
@@ -1793,8 +1904,14 @@ module l2mc_tb;
       begin
         idle(16);
         axi_tick();
-        axi_read_direct(REG_STATUS, value, response, accepted);
+        fork
+          axi_read_direct(REG_STATUS, value, response, accepted);
+          axi_write_direct(REG_DATA1, 32'h2468_ACE0, 4'hF, write_response, write_taken);
+        join
         expect_equal("STATUS read just after the clear", value[1:0], 2'b01);
+        expect_equal("STATUS read response just after the clear", response, OKAY);
+        expect_equal("write response just after the clear", write_response, OKAY);
+        expect_equal("edge of the write just after the clear", write_taken, accepted);
       end
     join
     if (accepted - release_cycle < CLEAR_CYCLES || accepted > up_cycle + 4 || accepted < up_cycle - 4) begin
@@ -1802,6 +1919,7 @@ module l2mc_tb;
                      accepted - release_cycle, up_cycle - release_cycle));
     end
     check_reg(REG_DATA0, 32'h1357_9BDF);
+    check_reg(REG_DATA1, 32'h2468_ACE0);
     check_reg(REG_ECC_INJECT, 32'h0005);
     set_inject(16'h0);
     probe(60);
@@ -1847,25 +1965,38 @@ module l2mc_tb;
     if (trace) begin
       $display("TRACE axi_reset");
     end
+    start_drops = lone_drops;
     repeat (8) axi_tick();
     s_axi_arvalid = 1'b1;
     s_axi_araddr  = REG_CMD_STATUS;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = REG_DATA1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = 32'h8642_1357;
+    s_axi_wstrb   = 4'hF;
     axi_tick();
     axi_rst_n = 1'b1;
     accepted  = cycle;
-    axi_read_direct(REG_CMD_STATUS, value, response, taken);
+    fork
+      axi_read_direct(REG_CMD_STATUS, value, response, taken);
+      axi_write_direct(REG_DATA1, 32'h8642_1357, 4'hF, write_response, write_taken);
+    join
     axi_edges = int'(taken - accepted + 1) / 2;
     $display("NOTE register read taken at axi_clk edge %0d after the register port reset", axi_edges);
-    if (axi_edges > 6) begin
-      fail($sformatf("register read taken %0d axi_clk edges after the register port reset", axi_edges));
+    if (axi_edges != 5 || write_taken != taken) begin
+      fail($sformatf("read and write taken %0d and %0d axi_clk edges after the register port reset", axi_edges,
+                     int'(write_taken - accepted + 1) / 2));
     end
     expect_equal("CMD_STATUS after the register port reset", value[7:0], 8'h01);
+    expect_equal("CMD_STATUS read response after the register port reset", response, OKAY);
+    expect_equal("write response after the register port reset", write_response, OKAY);
+    expect_equal("lane refusals during the register port reset", lone_drops - start_drops, 0);
     axi_write(REG_CMD, 32'h0000_0005, 4'hF, response);
     expect_equal("CMD write while the command completes", response, SLVERR);
     check_reg(REG_STATUS, 32'h3);
     check_reg(REG_ECC_INJECT, 32'h0);
     check_reg(REG_DATA0, 32'h0);
-    check_reg(REG_DATA1, 32'h0);
+    check_reg(REG_DATA1, 32'h8642_1357);
     issue_finish(RESULT_NONE);
     start_bubbles = bubbles;
     idle(400);
@@ -1942,6 +2073,8 @@ module l2mc_tb;
       req_data[lane]        = '0;
       res_ready[lane]       = 1'b1;
       request_moved[lane]   = 1'b0;
+      reopen[lane]          = 1'b0;
+      reopen_wait[lane]     = 1'b0;
       traffic[lane]         = 1'b0;
       request_percent[lane] = 0;
       ready_mode[lane]      = READY_HIGH;
@@ -1983,7 +2116,7 @@ module l2mc_tb;
           if (!up[lane] && req_ready[lane] === 1'b1) begin
             up[lane] = 1'b1;
             count++;
-            if (cycle - release_cycle < CLEAR_CYCLES) begin
+            if (cycle - release_cycle != READY_CYCLES) begin
               fail($sformatf("lane %0d took requests %0d cycles after reset", lane, cycle - release_cycle));
             end
           end
