@@ -108,10 +108,15 @@ set_input_delay  {*}$clk_outside -min 0   [get_ports rst_n]
 # Scan ports
 # ===========================================================================
 
-set scan_inputs  [get_ports {scan_en scan_in}]
-set scan_outputs [get_ports {scan_out}]
+set_input_delay  {*}$clk_outside -max 417 [get_ports scan_en]
+set_input_delay  {*}$clk_outside -min 0   [get_ports scan_en]
 
-set_input_delay  {*}$clk_outside -max 417 $scan_inputs
-set_input_delay  {*}$clk_outside -min 0   $scan_inputs
-set_output_delay {*}$clk_outside -max 417 $scan_outputs
-set_output_delay {*}$clk_outside -min 0   $scan_outputs
+# The chain ports reach the top's scan pins on the north edge over up to
+# 440 um of the top, which takes about 185 ps at SS, so the partition keeps
+# 208 ps of the top's 417 ps budget. The top's wire also gives at least
+# 60 ps at FF to the partitions far from the north edge; the top adds hold
+# delay to those near it, so no hold delay stands inside the partition.
+set_input_delay  {*}$clk_outside -max 600 [get_ports scan_in]
+set_input_delay  {*}$clk_outside -min 60  [get_ports scan_in]
+set_output_delay {*}$clk_outside -max 600 [get_ports scan_out]
+set_output_delay {*}$clk_outside -min 0   [get_ports scan_out]

@@ -48,3 +48,11 @@ set_input_delay  {*}$clk_outside -max 4000 [all_inputs -no_clocks]
 set_input_delay  {*}$clk_outside -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$clk_outside -max 4000 [all_outputs]
 set_output_delay {*}$clk_outside -min 0    [all_outputs]
+
+# ===========================================================================
+# Scan ports
+# ===========================================================================
+
+# The top's wire gives the chain inputs at least 60 ps, as in functional
+# mode, and adds hold delay where it is shorter.
+set_input_delay  {*}$clk_outside -min 60   [get_ports scan_in]

@@ -195,7 +195,8 @@ $(TOP_VIEWS_SDC): $(call SDC_FUNC,$(TOP_LEVEL))
 
 TOP_CTS_INPUTS   = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_pre_cts.tcl $(FLOW_SCRIPTS)/top_cts_repair.tcl \
                    $(FLOW_SCRIPTS)/top_scan_wires.tcl $(TOP_FLOW_SDC)
-TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/top_route_repair.tcl
+TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/top_route_repair.tcl \
+                   $(FLOW_SCRIPTS)/top_route_eco.tcl
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_final_rc.tcl $(TOP_PARTITION_GDS)
 
 define top_stamp

@@ -57,9 +57,56 @@ foreach item $spefs {
   }
 }
 
+# ===========================================================================
+# Reference registers
+# ===========================================================================
+
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers: at the top's sign-off the partitions are blocks, which that
+# mean leaves out. Flat, their registers would outnumber the top's ten to
+# one and take the reference of every top port with them, 9 to 23 ps early
+# of the top's own mean in two layouts. The helper that the constraints
+# source is wrapped, each time they source it, so that it leaves the
+# partitions' registers out.
+set partition_prefixes [lmap item [lrange $spefs 1 end] { string cat [lindex $item 0] / }]
+
+proc in_partition { name } {
+  foreach prefix $::partition_prefixes {
+    if { [string first $prefix $name] == 0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc top_registers_only { command code result operation } {
+  if { ![string match */signoff/sdc.tcl [lindex $command end]] } {
+    return
+  }
+  if { [info commands ::clock_arrival::all_latencies] ne "" } {
+    rename ::clock_arrival::all_latencies ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies { {skip {}} } {
+    set found {}
+    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if { ![in_partition [sta::get_full_name $pin]] } {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave top_registers_only
+
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+if { [info commands ::clock_arrival::all_latencies] eq "" } {
+  fail "the constraints did not source the signoff helper, so the reference registers are unknown"
+}
 
 # ===========================================================================
 # Annotation
@@ -98,6 +145,21 @@ foreach line [split $text "\n"] {
 # ===========================================================================
 # Slack
 # ===========================================================================
+
+# mean clock arrival at the top's registers and at all registers
+foreach clock {clk axi_clk} {
+  set top_mean [mean_clock_arrival $clock]
+  set all [::clock_arrival::all_latencies]
+  set values {}
+  if { [dict exists $all $clock] } {
+    dict for {pin corners} [dict get $all $clock] {
+      lappend values {*}[dict values $corners]
+    }
+  }
+  set all_mean [expr { [llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0 }]
+  puts [format "flat_timing: %s %s mean arrival %.1f ps at the top's registers, %.1f ps at all %d" \
+    $corner $clock $top_mean [sta::time_sta_ui $all_mean] [llength $values]]
+}
 
 set check [expr { $corner eq "slow" ? "max" : "min" }]
 set label [expr { $corner eq "slow" ? "setup" : "hold" }]

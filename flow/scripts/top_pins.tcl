@@ -40,8 +40,8 @@ proc edge_span { edge from to } {
 # ===========================================================================
 
 # Requests enter on the west edge and results leave on the east edge, each
-# level with its lane. The register port, clocks and resets face south, the
-# clocks near the middle where the tree starts; scan faces north. The top's
+# level with its lane. The register port, axi_clk and the resets face south,
+# axi_clk near the middle where its registers are; scan faces north. The top's
 # own chains run from the north-west corner down the west strip, along the
 # south strip and up the east strip, so they enter west and leave east.
 foreach lane {0 1 2 3} {
@@ -49,7 +49,20 @@ foreach lane {0 1 2 3} {
   set_io_pin_constraint -region right:[level_with $lane] -pin_names [port_names res${lane}_*]
 }
 set_io_pin_constraint -region [edge_span bottom 0.25 0.75] -pin_names [port_names s_axi_*]
-set_io_pin_constraint -region [edge_span bottom 0.46 0.54] -pin_names [port_names clk axi_clk rst_n axi_rst_n]
+set_io_pin_constraint -region [edge_span bottom 0.46 0.54] -pin_names [port_names axi_clk rst_n axi_rst_n]
+
+# clk enters on the west edge level with the middle of the update partition.
+# The partitions' clock pins stand on the die's north-south centre line, from
+# 118 um to 441 um, and the tree reaches them all at one latency, to which
+# the top's registers are balanced. From the south edge the tree first
+# climbed to the die's centre; from mid-height the registers' mean latency
+# fell from 596 to 534 ps at SS (routed, same partitions). Every port budget
+# counts from that latency, and the 5% derates on the reference's and the
+# register's clock paths, which share no credit, grow with it.
+set update_box [[[ord::get_db_block] findInst u_update] getBBox]
+set update_middle [expr { ([$update_box yMin] + [$update_box yMax]) / 2.0 / $units }]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr { $update_middle - 3.0 }] [expr { $update_middle + 3.0 }]] \
+  -pin_names [port_names clk]
 
 set own_chains {10 11}
 set through_chains {0 1 2 3 4 5 6 7 8 9}

@@ -7,16 +7,18 @@
 # round the partitions through the west strip, since no buffer may stand on
 # a partition. Here it runs straight north on M6 and M7 instead, over the
 # partitions, with one buffer in each channel that it crosses, and one in
-# the margin under the port. Timing repair sizes the buffers afterwards.
+# the margin under the port.
 
 # Shared with the procedures below; hooks run inside a procedure.
 global scan_wire_block scan_wire_units
 
-set scan_wire_block  [ord::get_db_block]
-set scan_wire_units  [expr { double([$scan_wire_block getDbUnitsPerMicron]) }]
-set scan_wire_buffer BUFx12f_ASAP7_75t_L
-set scan_wire_layers M6-M7
-set scan_wire_chains {0 1 2 3 4 5 6 7 8 9}
+set scan_wire_block      [ord::get_db_block]
+set scan_wire_units      [expr { double([$scan_wire_block getDbUnitsPerMicron]) }]
+set scan_wire_buffer     BUFx12f_ASAP7_75t_SL
+set scan_wire_layers     M6-M7
+set scan_wire_delay_cell BUFx2_ASAP7_75t_R
+set scan_wire_delays     3
+set scan_wire_chains     {0 1 2 3 4 5 6 7 8 9}
 
 proc scan_wire_um { dbu } {
   return [expr { $dbu / $::scan_wire_units }]
@@ -132,6 +134,20 @@ foreach chain $scan_wire_chains {
     if { $kind eq "scan_out" } {
       set sites [lreverse $sites]
     }
+
+    # The partitions' constraints count on at least 60 ps at FF from the
+    # north edge to a chain input. A wire that crosses no partition (lane
+    # 0's) gives about 35 ps, so delay cells at its pin add about 35 ps,
+    # which take about 110 ps of its 150 to 180 ps of setup slack at SS.
+    if { $kind eq "scan_in" && [llength $sites] <= 2 } {
+      for {set delay 0} {$delay < $scan_wire_delays} {incr delay} {
+        set name scan_wire_${chain}_${kind}_delay_$delay
+        set buffer [insert_buffer -buffer_cell $scan_wire_delay_cell -net [get_nets [$net getName]] \
+          -location [lindex $sites 0] -buffer_name $name -net_name $name]
+        set net [$scan_wire_block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]]]
+        incr scan_wire_count
+      }
+    }
     set index 0
     foreach site $sites {
       set name scan_wire_${chain}_${kind}_$index
@@ -156,3 +172,10 @@ foreach chain $scan_wire_chains {
 
 set_net_routing -layers $scan_wire_layers [get_nets $scan_wire_nets]
 puts "top_scan_wires: $scan_wire_count buffers on [llength $scan_wire_nets] nets"
+
+# Repair on estimated wires leads these wires round the partitions and
+# buffers them in the strips, which zigzags them and cost one run 100 ps on
+# a 440 um wire. The buffers and wires are held as built: routed on M7,
+# each channel's buffer drives its 110 um in about 40 ps at SS.
+set_dont_touch [get_cells scan_wire_*]
+set_dont_touch [get_nets $scan_wire_nets]

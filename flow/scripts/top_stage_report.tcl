@@ -4,14 +4,14 @@
 
 # One corner a session, so that axi_clk, generated on its port, has that
 # corner's latency alone. The functional constraints are read afresh, as
-# sign-off reads them, so port delays follow this stage's tree.
+# sign-off reads them, so port delays follow this stage's tree. They are
+# read after the wires, as there: the reference register of each port,
+# the one nearest the mean clock arrival, is chosen on wired timing. Read
+# before the wires, it stood 11 ps late of the mean on one tree.
 foreach library $::env(LIBS) {
   read_liberty $library
 }
 read_db $::env(ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $::env(SPEF) ne "" } {
   read_spef $::env(SPEF)
@@ -20,6 +20,9 @@ if { $::env(SPEF) ne "" } {
 } else {
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set report [open $::env(REPORT) w]
 proc line { label value unit } {
