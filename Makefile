@@ -43,3 +43,38 @@ test-checks: place-l2mc_lane
 	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py
 
 ci: lock test-model function flow-ci early test-checks
+
+# ===========================================================================
+# Layout, hand-off and sign-off
+# ===========================================================================
+
+.PHONY: layout handoff signoff
+
+SIGNOFF_LEVELS := l2mc_lane l2mc_update l2mc
+HANDOFF        ?= build/handoff
+
+# The top reads the partitions' routed views, which its rules find when make
+# starts, so the partitions are built in a make call of their own first.
+layout:
+	$(MAKE) views-l2mc_lane views-l2mc_update
+	$(MAKE) views-top-l2mc
+
+handoff: layout
+	@for level in l2mc_lane l2mc_update; do \
+	  mkdir -p $(HANDOFF)/$$level && cp build/flow/$$level/views/* $(HANDOFF)/$$level/ && \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@mkdir -p $(HANDOFF)/l2mc && cp build/flow/l2mc/views/l2mc* $(HANDOFF)/l2mc/ && \
+	  cp constraints/l2mc_func.sdc constraints/l2mc_shift.sdc $(HANDOFF)/l2mc/
+	@ls $(HANDOFF)/*
+
+# Every level in turn, partitions first, since the top's run reads theirs,
+# then the project's own checks. Each failure is counted and the target
+# fails at the end.
+signoff: layout
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	for check in flat-timing scan-flush reset-check check-l2mc_lane check-l2mc_update check-l2mc; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
