@@ -2068,6 +2068,11 @@ module l2mc_tb;
 
   initial begin
     int seed;
+    // A gate-level run starts from random state, so the pins are judged only
+    // once the bench itself has released the resets.
+    watching   = 1'b0;
+    core_up    = 1'b0;
+    cmd_active = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       req_valid[lane]       = 1'b0;
       req_data[lane]        = '0;
