@@ -37,7 +37,7 @@ PIN_SIDES = [
     ("req?_*", "west"),
     ("res?_*", "east"),
     ("s_axi_*", "south"),
-    ("clk", "south"),
+    ("clk", "west"),
     ("axi_clk", "south"),
     ("rst_n", "south"),
     ("axi_rst_n", "south"),
@@ -190,8 +190,10 @@ def check_top_floorplan(args):
         box = boxes["u_lane%d" % lane]
         registers = [(name, inst) for name, inst in instances.items()
                      if re.match(r"u_(request|result)%d\." % lane, name) and inst["master"].startswith("SDFH")]
+        # Legalization may put a register into the channel row next to its
+        # lane, which is still level with it.
         away = [name for name, inst in registers
-                if not (box[1] <= inst["y"] <= box[3]) or box[0] <= inst["x"] <= box[2]]
+                if not (box[1] - ROW_PAIR_UM <= inst["y"] <= box[3] + ROW_PAIR_UM) or box[0] <= inst["x"] <= box[2]]
         report.line(registers and not away, "strip", "%d port registers of lane %d level with it in the strips%s"
                     % (len(registers) - len(away), lane, ", %d not (%s)" % (len(away), away[0]) if away else ""))
 

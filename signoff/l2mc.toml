@@ -95,3 +95,12 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 what   = "unread_input"
 names  = ["req*_data[28]", "req*_data[29]", "req*_data[30]", "req*_data[31]"]
 reason = "destination bits 31:28 are not examined; every request is an IPv4 multicast group"
+
+# ===========================================================================
+# Coverage
+# ===========================================================================
+
+[[coverage.exclude]]
+module = "l2mc_update_engine"
+text   = ["default: begin"]
+reason = "codes 19 to 31 of the 5-bit state are unused: the state resets to S_IDLE and every transition names a listed state"
