@@ -130,3 +130,50 @@ findings S1 to S3.
        register-port reset, ``CMD`` writes are refused until the running
        command has completed, and its result is discarded.
      - ``resets``: each reset alone during a command
+
+2 Changes after review
+======================
+
+Later changes to the plan were reviewed in the same way. Each row gives the
+failing case that led to the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - With ``clk`` on the south edge, the top's tree first climbs to the
+       die's centre, and the mean latency of the top's registers reaches
+       596 ps at SS. The 5% derates on the long unshared parts of the
+       reference and capture clock paths then take about 60 ps from the
+       request inputs' 291 ps, which miss setup by 27 ps and hold by 7 ps.
+     - high
+     - ``clk`` enters on the west edge at the height of the update
+       partition, which cuts the mean latency to 534 ps with the same
+       partitions. The chip clock controller delivers ``clk`` there and
+       ``axi_clk`` on the south edge, in phase at the pins.
+     - top run 15 (runs/005), the top floorplan check of pin sides
+   * - C2
+     - The lane's slot clock gate takes ``upd_valid`` straight from the pin
+       into its enable, with 583 ps of the cycle outside and the gate
+       clocked 170 ps ahead of its registers, so the enable misses setup by
+       69 ps.
+     - medium
+     - The slot hold register loads one edge later from the registered
+       pulse. The update partition holds the broadcast word until its next
+       slot.
+     - lane run after the change (runs/005), bench ``slots`` and
+       ``workload``
+   * - C3
+     - Partition scan inputs with a 0 ps hold window take five hold buffers
+       (about 175 ps at SS) ahead of the first chain flop, which leaves the
+       top's 440 um chain wire to the north pins too little of the cycle.
+     - medium
+     - Partition scan inputs carry a 60 ps minimum delay and 600 ps maximum,
+       and the top keeps at least 60 ps at FF on every chain wire.
+     - top run 15 and flat timing (runs/005)

@@ -5,10 +5,12 @@ Dandenong-L2MC integration notes
 1 Placement in the chip
 =======================
 
-Dandenong-L2MC is one hard block of about 290 um by 575 um, placed once for
+Dandenong-L2MC is one hard block of 290.52 um by 551.88 um, placed once for
 each ingress pipeline, eight to a switch. Its parser request pins lie on the
 west edge, its replication-engine result pins on the east edge, and its
-register port, clocks and resets on the south edge. Scan pins lie on the north
+register port, ``axi_clk`` and the resets on the south edge. ``clk`` enters on
+the west edge at about half the block's height, beside the update partition,
+which keeps the block's clock tree short. Scan pins lie on the north
 edge. Signals route up to M7 inside the block, and M8 and M9 carry the supply
 straps, which the chip grid feeds.
 
@@ -17,8 +19,8 @@ straps, which the chip grid feeds.
 
 The chip clock controller delivers ``clk`` at 1.2 GHz and ``axi_clk`` at
 600 MHz, divided from ``clk``, with the rising edges of ``axi_clk`` aligned to
-every second rising edge of ``clk`` at the pins. The two clocks must come from
-one source, because paths between them inside the block are timed as
+every second rising edge of ``clk`` at the pins, although the two pins lie on
+different edges. The two clocks must come from one source, because paths between them inside the block are timed as
 synchronous single-cycle paths. In scan shift, both clock pins take the
 tester's 100 MHz clock.
 
