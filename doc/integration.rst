@@ -17,12 +17,12 @@ straps, which the chip grid feeds.
 2 Clocks
 ========
 
-The chip clock controller delivers ``clk`` at 1.2 GHz and ``axi_clk`` at
-600 MHz, divided from ``clk``, with the rising edges of ``axi_clk`` aligned to
+The chip clock controller delivers ``clk`` at 1.2 GHz and ``axi_clk`` at 600
+MHz, divided from ``clk``, with the rising edges of ``axi_clk`` aligned to
 every second rising edge of ``clk`` at the pins, although the two pins lie on
-different edges. The two clocks must come from one source, because paths between them inside the block are timed as
-synchronous single-cycle paths. In scan shift, both clock pins take the
-tester's 100 MHz clock.
+different edges. The two clocks must come from one source, because paths
+between them inside the block are timed as synchronous single-cycle paths. In
+scan shift, both clock pins take the tester's 100 MHz clock.
 
 The port budgets below are measured from the mean clock arrival at the
 block's port registers. The block's timing views carry the clock insertion
