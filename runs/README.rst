@@ -105,6 +105,16 @@ cause and the fix.
      - 0
      - 21,065
      - 2,706.6 cells
+   * - 005
+     - ``l2mc``
+     - GDS (run 15)
+     - +1.9
+     - 0
+     - +0.6
+     - 9
+     - 0
+     - 22,502
+     - 2,835 cells
 
 2 Records
 =========
@@ -115,3 +125,4 @@ cause and the fix.
    002_first_placement
    003_partitions_to_gds
    004_top_first_route
+   005_top_timing_closure
