@@ -48,7 +48,7 @@ ci: lock test-model function flow-ci early test-checks
 # Layout, hand-off and sign-off
 # ===========================================================================
 
-.PHONY: layout handoff signoff
+.PHONY: layout handoff signoff test-layout
 
 SIGNOFF_LEVELS := l2mc_lane l2mc_update l2mc
 HANDOFF        ?= build/handoff
@@ -74,7 +74,11 @@ handoff: layout
 signoff: layout
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
-	for check in flat-timing scan-flush reset-check check-l2mc_lane check-l2mc_update check-l2mc; do \
+	for check in flat-timing scan-flush reset-check check-l2mc_lane check-l2mc_update check-l2mc test-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# the own layout checks, each also on a bad input, on the built layouts
+test-layout:
+	$(PYTHON) -m pytest -q tests/test_top_checks.py tests/test_scan_flush.py tests/test_flat_timing.py
