@@ -77,8 +77,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC          ?=
 
 # axi_clk's tree is balanced at this stage this much ahead of clk's, in ps
-# (top_cts_repair.tcl), so that the two meet once routed and extracted.
-export TOP_AXI_EARLY          = 45
+# (top_cts_repair.tcl). With the lanes' later insertion delay, 45 ps left
+# axi_clk 100 ps ahead of clk once routed, and the counter read path into
+# the read data register missed by 11.5 ps.
+export TOP_AXI_EARLY          = 0
 
 # ===========================================================================
 # Routing

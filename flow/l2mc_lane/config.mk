@@ -21,3 +21,7 @@ export PLACE_DENSITY          = 0.60
 
 # targets held by the floorplan check
 export TARGET_UTILIZATION     = 0.52
+
+# M5 strap pitch of the power grid (pdn.tcl): the first routed lane read
+# 1.0019% of static drop at the top of an SRAM channel, against 1%.
+export PDN_M5_PITCH = 2.70

@@ -22,7 +22,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+# The lane's channels between SRAMs are fed from the straps at their ends,
+# so the lane takes M5 straps at half the pitch (PDN_M5_PITCH).
+set m5_pitch [expr { [info exists ::env(PDN_M5_PITCH)] ? $::env(PDN_M5_PITCH) : 5.40 }]
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
