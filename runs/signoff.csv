@@ -1,0 +1,16 @@
+name,figure,value
+l2mc_update,bench_cycles,13546
+l2mc_update,bench_lane_lookups_per_kcycle,991.96
+l2mc_update,bench_latency_cycles,11
+l2mc_update,cell_area_um2,1200.46
+l2mc_update,core_area_um2,11401
+l2mc_update,die_area_um2,13192.3
+l2mc_update,excepted_endpoints,0
+l2mc_update,exceptions,2
+l2mc_update,hold_slack_ns,0.013308
+l2mc_update,period_ns,0.833
+l2mc_update,power_mw,24.1957
+l2mc_update,setup_slack_ns,0.004375
+l2mc_update,synth_cells,5781
+l2mc_update,timed_endpoints,7458
+l2mc_update,wire_length_um,111915
