@@ -231,6 +231,7 @@ module l2mc_tb;
   bit [39:0] pool         [$];
   int        pool_percent = 0;
   bit [11:0] miss_vlans   [$];
+  int        zero_percent = 0;
 
   // write slots at the pins
   int     bubbles         = 0;
@@ -248,7 +249,12 @@ module l2mc_tb;
     bit [39:0] key;
     bit [31:0] destination;
     bit [11:0] vlan;
-    if (pool.size() > 0 && $urandom_range(99) < pool_percent) begin
+    // The all-zero key matches the all-zero word of an empty slot unless
+    // its valid bit is judged.
+    if (zero_percent > 0 && $urandom_range(99) < zero_percent) begin
+      vlan        = 12'd0;
+      destination = {4'hE, 28'd0};
+    end else if (pool.size() > 0 && $urandom_range(99) < pool_percent) begin
       key         = pool[$urandom_range(pool.size() - 1)];
       vlan        = key[39:28];
       destination = {4'($urandom), key[27:0]};
@@ -529,6 +535,21 @@ module l2mc_tb;
     set_traffic(100);
     idle(cycles);
     pool_percent = saved;
+  endtask
+
+  // MAC hits around write slots of their own entry
+  // The empty pipeline slot of a MAC write reads the old row with the key
+  // held at the pins, and finds a hit that no result carries.
+  task automatic mac_tail(bit way, bit [39:0] key, bit [9:0] index, bit [5:0] count);
+    pool.delete();
+    pool_add(key);
+    pool_percent = 100;
+    set_traffic(100);
+    for (int i = 0; i < 4; i++) begin
+      write_mac(way, mac_of(key), index, count);
+    end
+    probe(30);
+    drain();
   endtask
 
   // ===========================================================================
@@ -1192,8 +1213,7 @@ module l2mc_tb;
     pool_add(key);
     set_inject(16'h0);
     idle(300);
-    drain();
-    check_counters();
+    mac_tail(1'b1, mac_group, 10'h3FF, 6'd2);
     check_reg(REG_STATUS, 32'h1);
   endtask
 
@@ -1313,6 +1333,7 @@ module l2mc_tb;
     set_ready(READY_HIGH, 100);
     set_traffic(100);
     pool_percent = 90;
+    zero_percent = 2;
 
     // level-1 relocation
     for (int round = 0; round < 4; round++) begin
@@ -1556,6 +1577,7 @@ module l2mc_tb;
     set_ready(READY_HIGH, 100);
     set_traffic(100);
     pool_percent = 80;
+    zero_percent = 2;
 
     // single errors in IP entries
     for (int i = 0; i < 8; i++) begin
@@ -1630,8 +1652,64 @@ module l2mc_tb;
     set_inject(16'h0);
     expect_equal("relocation level", tables.last_level, 1);
     probe(60);
+    sweep_errors();
     drain();
-    check_counters();
+  endtask
+
+  // Every decoder sees a single error at each of the 64 word bits: the
+  // error of each home slot and of each MAC way moves one bit a round.
+  task automatic sweep_errors();
+    bit [39:0] anchor;
+    bit [39:0] residents  [8];
+    bit [34:0] mac_keys   [2];
+    bit [39:0] mac_groups [2];
+    int        pairs      [10][2] = '{'{0, 63}, '{16, 57}, '{49, 50}, '{27, 28}, '{5, 40},
+                                      '{62, 63}, '{33, 44}, '{1, 2}, '{0, 51}, '{22, 60}};
+
+    // eight home slots and two MAC ways
+    for (int i = 0; i < 10; i++) begin
+      write_mask(10'h060 + 10'(i), random64());
+    end
+    anchor = fresh_anchor();
+    fill_neighbourhood(anchor, 0, 4, 8'd0, 10'h060, residents);
+    for (int m = 0; m < 2; m++) begin
+      mac_keys[m]   = mac_of(new_key(12'h0E2 + 12'(m)));
+      mac_groups[m] = {mac_keys[m][34:23], 5'd1, mac_keys[m][22:0]};
+      write_mac(1'(m), mac_keys[m], 10'h068 + 10'(m), 6'd1);
+    end
+    pool.delete();
+    foreach (residents[i]) begin
+      pool_add(residents[i]);
+    end
+    pool_add(mac_groups[0]);
+    pool_add(mac_groups[1]);
+    pool_percent = 100;
+    set_traffic(25);
+
+    // single errors
+    for (int position = 0; position < 64; position++) begin
+      set_inject(16'h0040 | 16'(position));
+      for (int i = 0; i < 8; i++) begin
+        insert_key(residents[i], 10'h060 + 10'(i));
+        expect_equal("insert with a single error", pending_code, RESULT_UPDATED);
+      end
+      for (int m = 0; m < 2; m++) begin
+        write_mac(1'(m), mac_keys[m], 10'h068 + 10'(m), 6'd1);
+      end
+    end
+
+    // double errors
+    for (int i = 0; i < 10; i++) begin
+      set_inject(16'h4040 | 16'(pairs[i][0]) | 16'(pairs[i][1] << 8));
+      if (i < 8) begin
+        insert_key(residents[i], 10'h060 + 10'(i));
+      end else begin
+        write_mac(1'(i - 8), mac_keys[i - 8], 10'h068 + 10'(i - 8), 6'd1);
+      end
+      idle(30);
+    end
+    set_inject(16'h0);
+    probe(60);
   endtask
 
   // ===========================================================================
@@ -1715,6 +1793,35 @@ module l2mc_tb;
     bit [11:0] vlan;
     bit [39:0] key;
 
+    set_ready(READY_HIGH, 100);
+    set_traffic(100);
+    pool_percent = 100;
+    zero_percent = 2;
+
+    // every profile, then writes of other tables
+    for (int index = 0; index < PROFILES; index++) begin
+      write_profile(10'(index), random64());
+    end
+    for (int r = 0; r < 3; r++) begin
+      row_bytes = '0;
+      for (int v = 0; v < 8; v++) begin
+        row_bytes[8 * v +: 8] = {5'(8 * r + v), FLOOD_ROUTER};
+      end
+      write_vlan_row(9'h040 + 9'(r), row_bytes);
+    end
+    write_mask(10'h203, random64());
+    for (int index = 0; index < PROFILES; index++) begin
+      vlan = {9'h040 + 9'(index / 8), 3'(index)};
+      pool_add(new_key(vlan));
+      if (index % 3 == 0) begin
+        key = new_key(vlan);
+        insert_key(key, 10'h203);
+        pool_add(key);
+      end
+    end
+    probe(200);
+    pool.delete();
+
     write_profile(10'd0, random64());
     write_profile(10'd5, random64());
     write_profile(10'd9, random64());
@@ -1723,9 +1830,6 @@ module l2mc_tb;
     write_profile(10'd31, 64'h1);
     write_mask(10'h201, random64());
     write_mask(10'h302, random64());
-    set_ready(READY_HIGH, 100);
-    set_traffic(100);
-    pool_percent = 100;
 
     // neighbouring rows
     for (int r = 0; r < 4; r++) begin
@@ -1782,6 +1886,7 @@ module l2mc_tb;
     set_ready(READY_HIGH, 100);
     set_traffic(100);
     pool_percent = 100;
+    zero_percent = 2;
 
     key     = new_key(12'h123);
     sibling = {key[39:28], key[27:23] ^ 5'd1, key[22:0]};
@@ -2140,7 +2245,7 @@ module l2mc_tb;
       "relocation":   begin watchdog_limit = 40000;  run_relocation();   end
       "full":         begin watchdog_limit = 60000;  run_full();         end
       "backpressure": begin watchdog_limit = 30000;  run_backpressure(); end
-      "ecc":          begin watchdog_limit = 40000;  run_ecc();          end
+      "ecc":          begin watchdog_limit = 150000; run_ecc();          end
       "alias":        begin watchdog_limit = 60000;  run_alias();        end
       "vlan":         begin watchdog_limit = 30000;  run_vlan();         end
       "duplicates":   begin watchdog_limit = 30000;  run_duplicates();   end
@@ -2148,6 +2253,11 @@ module l2mc_tb;
       "slots":        begin watchdog_limit = 30000;  run_slots();        end
       default:        fail($sformatf("no run named %s", test_name));
     endcase
+
+    // counters once the lanes are idle
+    drain();
+    idle(40);
+    check_counters();
 
     $display("NOTE run %s: %0d cycles, %0d results with resL_ready high, %0d write slots",
              test_name, cycle, clean_results, bubbles);
