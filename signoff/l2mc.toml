@@ -69,14 +69,6 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "both resets are asserted asynchronously at the pins and each enters a two-stage synchronizer in its own clock domain"
 
-# In shift mode the synchronizer flops take their scan inputs, so the raw
-# reset ends at a scan mux that the shift holds closed.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "scan shift selects the scan input of both synchronizers' first stages, so neither reset is sampled"
-
 # ===========================================================================
 # Scan
 # ===========================================================================
@@ -93,8 +85,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 
 [[allow]]
 what   = "unread_input"
-names  = ["req*_data[28]", "req*_data[29]", "req*_data[30]", "req*_data[31]"]
-reason = "destination bits 31:28 are not examined; every request is an IPv4 multicast group"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, and address bits 1:0 are ignored"
 
 # ===========================================================================
 # Coverage
