@@ -115,6 +115,36 @@ cause and the fix.
      - 0
      - 22,502
      - 2,835 cells
+   * - 006
+     - ``l2mc_update``
+     - sign-off, PASS
+     - +4.4
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 7,785
+     - 1,200.5 cells
+   * - 006
+     - ``l2mc_lane``
+     - sign-off
+     - +16.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - n/a
+     - 3,287.5 cells
+   * - 006
+     - ``l2mc``
+     - sign-off
+     - -14.6
+     - -744
+     - -0.3
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 2 Records
 =========
@@ -126,3 +156,4 @@ cause and the fix.
    003_partitions_to_gds
    004_top_first_route
    005_top_timing_closure
+   006_first_signoff

@@ -18,28 +18,33 @@ on the east edge.
 
 ## Status
 
-The design is **not signed off**. Every level has reached GDS, and the open
-items stand in `signoff/pending` with their figures. The table below gives
-the specification's targets against the latest measured results, each with
-the run that made it (records in `runs/`).
+The design is **not signed off**. Every level reaches GDS with `make layout`,
+and the sign-off command was run whole on every level (run 006). The update
+partition gives SIGNOFF PASS. The lane and the top do not yet; their open
+items stand in `signoff/pending` with their figures. The table gives the
+specification's targets against the latest measured results, each with the
+run that made it (records in `runs/`, figures of commit `22f8f7c` and later).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | bench `+test=workload`, sign-off `bench` |
-| Request to resolved mask | at most 12 cycles | 11 cycles | every bench run |
-| Setup at SS, lane | slack >= 0 | +9.8 ps (estimate, typical-only SRAM views) | 003 |
-| Setup at SS, update partition | slack >= 0 | +26.0 ps (estimate) | 003 |
-| Setup at SS, top | slack >= 0 | -55.2 ps (partition chain ports) | 004 |
-| Hold at FF, top | slack >= 0 | -6.8 ps (request inputs) | 004 |
-| Placed cells, all levels | about 113,000 | about 64,300 synthesized | 001 |
-| Utilization, lane / update | 52% / 54% | 52.7% / 54.4% | 002 |
-| Channels between partitions | at most 12 um | 5.4 to 5.9 um | 004 |
+| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 006, bench `+test=workload` |
+| Request to resolved mask | at most 12 cycles | 11 cycles | 006, every bench run |
+| Setup at SS, lane / update / top | slack >= 0 | +16.1 / +4.4 / -14.6 ps | 006 (estimates: typical-only SRAM views) |
+| Hold at FF, lane / update / top | slack >= 0 | +9.7 / +13.3 / -0.3 ps | 006 |
+| Static IR drop, per level | 1% each | lane under 1%, update 0.40%, top under 1% | 006 (estimates: stated SRAM powers) |
 | SLVT share | at most 25% | 3.2% (lane, placed) | 002 |
-| Spare cells | about 2%, within 25 um | 1.56% / 1.45% / 1.90%, within 24.9 um | 002, 004 |
-| Static IR drop | 1% per level | 0.8% (top, fed from all M9 straps) | 004 |
-| Router and antenna violations | none | 0 at every level | 003, 004 |
+| Utilization, lane / update | 52% / 54% | 52.7% / 54.4% at placement; update 63.6% after repair | 002, 006 |
+| Channels between partitions | at most 12 um | 5.4 to 5.9 um | 004 |
+| Spare cells | about 2%, within 25 um | 1.56% / 1.45% / 1.86%, within 24.1 um | 002, 005 |
+| Router, DRC and LVS | clean | clean at every level | 006 |
+| Placed cells, all levels | about 113,000 | about 64,300 synthesized | 001 |
+| Scan chains | every chain shifts | 12 chains flushed | `make scan-flush` |
 
-Figures that rest on the typical-only SRAM timing views are estimates.
+The design is about 43% smaller than planned even with the largest accepted
+`NUM_PROFILES` (24), because the update partition runs its relocation
+search one bucket read at a time; nothing was padded (run 001). Figures that
+rest on the typical-only SRAM timing views or on the SRAMs' stated powers
+are estimates.
 
 ## Layout of the repository
 
