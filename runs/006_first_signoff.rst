@@ -21,12 +21,12 @@ figures are estimates.
 Level             Verdict                Setup (ps)   Hold (ps)   Power (mW)  IR drop    Cell area
 ================  =====================  ===========  ==========  ==========  =========  ==========
 ``l2mc_update``   SIGNOFF PASS           +4.4         +13.3       24.2        0.40%      1,200.5
-``l2mc_lane``     see section 3          +16.1        +9.7        61.1        under 1%   3,287.5
+``l2mc_lane``     SIGNOFF PASS           +16.1        +9.7        61.1        under 1%   3,287.5
 ``l2mc``          FAIL, items pending    -14.6        -0.3        n/a         under 1%   n/a
 ================  =====================  ===========  ==========  ==========  =========  ==========
 
-The update partition's run was made with ``--record`` and gave SIGNOFF PASS,
-with 27 checks passed and the rest not applicable. Its figures stand in
+The partitions' runs were made with ``--record`` and gave SIGNOFF PASS, with
+27 checks passed and the rest not applicable. Their figures stand in
 ``runs/signoff.csv``.
 
 3 Lane
@@ -36,7 +36,8 @@ The first whole run of the rebuilt lane passed every check but two, whose
 pending rows had nothing left to fail under them: the mutants (30 of 30 and
 20 of 20 caught after the bench's new cases) and the static drop, which the
 M5 straps at half the pitch brought under 1% from 1.0019%. Its rows were
-removed, and a second whole run with ``--record`` followed.
+removed, and a second whole run with ``--record`` gave SIGNOFF PASS, with 27
+checks passed and the rest not applicable.
 
 4 Top
 =====

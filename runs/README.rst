@@ -127,7 +127,7 @@ cause and the fix.
      - 1,200.5 cells
    * - 006
      - ``l2mc_lane``
-     - sign-off
+     - sign-off, PASS
      - +16.1
      - 0
      - +9.7
@@ -146,7 +146,15 @@ cause and the fix.
      - n/a
      - n/a
 
-2 Records
+2 RTL freeze
+============
+
+The RTL was frozen after run 006, at commit ``9429125``. The partitions'
+outlines stay as the specified utilization gave them at placement:
+``l2mc_lane`` 255.096 um by 106.38 um and ``l2mc_update`` 151.74 um by
+86.94 um.
+
+3 Records
 =========
 
 .. toctree::

@@ -183,11 +183,48 @@ report_checks -path_delay $check -group_path_count 3 -fields {cap slew fanout} -
 puts [format "flat_timing: %s %s worst %.1f ps, total %.1f ps, %d unannotated nets" \
   $corner $label $worst $total $unannotated]
 
+# ===========================================================================
+# Reserve for the B0 changes
+# ===========================================================================
+
+# Each spare gate of a metal-only change can cost 90 to 140 ps at SS, so the
+# lanes' merge stage (from its edge-9 registers into the result queue) and
+# the register port's status read path keep 200 ps of setup slack in A0.
+set reserve_short {}
+if { $corner eq "slow" } {
+  set sites [list \
+    merge  [get_cells -quiet -hierarchical {u_merge.group_mask* u_merge.use_group* u_merge.merge_base* u_merge.merge_aliased*}] {} \
+    status [get_cells -quiet {u_axi_regs.status_result* u_command.active* u_command.result*}] \
+           [get_cells -quiet {u_axi_regs.s_axi_rdata*}]]
+  foreach {site from to} $sites {
+    if { [llength $from] == 0 || ($to ne "" && [llength $to] == 0) } {
+      fail "no registers found for the $site path"
+    }
+    set options [list -from $from -path_delay max]
+    if { $to ne "" } {
+      lappend options -to $to
+    }
+    set path [lindex [find_timing_paths {*}$options] 0]
+    if { $path eq "" } {
+      fail "no timed path for the $site path"
+    }
+    set slack [get_property $path slack]
+    puts [format "flat_timing: B0 %s path setup slack %.1f ps (at least 200)" $site $slack]
+    report_checks {*}$options -fields {fanout} -digits 1 >> $::env(FLAT_REPORT)
+    if { $slack < 200.0 } {
+      lappend reserve_short $site
+    }
+  }
+}
+
 if { $unannotated > 0 } {
   fail "$unannotated nets have no parasitics"
 }
 if { $worst < 0.0 } {
   fail [format "%s slack %.1f ps" $label $worst]
+}
+if { [llength $reserve_short] > 0 } {
+  fail "the B0 reserve of 200 ps is short on the [join $reserve_short { and }] path"
 }
 puts "flat_timing: PASS $corner $label"
 exit 0

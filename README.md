@@ -20,7 +20,7 @@ on the east edge.
 
 The design is **not signed off**. Every level reaches GDS with `make layout`,
 and the sign-off command was run whole on every level (run 006). The update
-partition gives SIGNOFF PASS. The lane and the top do not yet; their open
+partition and the lane give SIGNOFF PASS. The top does not yet; its open
 items stand in `signoff/pending` with their figures. The table gives the
 specification's targets against the latest measured results, each with the
 run that made it (records in `runs/`, figures of commit `22f8f7c` and later).
@@ -31,6 +31,8 @@ run that made it (records in `runs/`, figures of commit `22f8f7c` and later).
 | Request to resolved mask | at most 12 cycles | 11 cycles | 006, every bench run |
 | Setup at SS, lane / update / top | slack >= 0 | +16.1 / +4.4 / -14.6 ps | 006 (estimates: typical-only SRAM views) |
 | Hold at FF, lane / update / top | slack >= 0 | +9.7 / +13.3 / -0.3 ps | 006 |
+| Flat timing across the levels, SS | slack >= 0 | -6.9 ps (request inputs) | `make flat-timing`, run 006 |
+| B0 reserve, merge stage / status read path | at least 200 ps | 196.4 / 197.4 ps | `make flat-timing`, run 006 |
 | Static IR drop, per level | 1% each | lane under 1%, update 0.40%, top under 1% | 006 (estimates: stated SRAM powers) |
 | SLVT share | at most 25% | 3.2% (lane, placed) | 002 |
 | Utilization, lane / update | 52% / 54% | 52.7% / 54.4% at placement; update 63.6% after repair | 002, 006 |
@@ -45,6 +47,13 @@ The design is about 43% smaller than planned even with the largest accepted
 search one bucket read at a time; nothing was padded (run 001). Figures that
 rest on the typical-only SRAM timing views or on the SRAMs' stated powers
 are estimates.
+
+## RTL freeze
+
+The RTL is frozen from commit `9429125` (the lane's slot hold register loaded
+from the registered pulse), which every layout of run 006 was built from.
+From the freeze, CI runs coverage with the bench and mutants, and an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
