@@ -31,7 +31,7 @@ run that made it (records in `runs/`, figures of commit `22f8f7c` and later).
 | Request to resolved mask | at most 12 cycles | 11 cycles | 006, every bench run |
 | Setup at SS, lane / update / top | slack >= 0 | +16.1 / +4.4 / -14.6 ps | 006 (estimates: typical-only SRAM views) |
 | Hold at FF, lane / update / top | slack >= 0 | +9.7 / +13.3 / -0.3 ps | 006 |
-| Flat timing across the levels, SS | slack >= 0 | -6.9 ps (request inputs) | `make flat-timing`, run 006 |
+| Flat timing across the levels, SS setup / FF hold | slack >= 0 | -6.9 / -0.7 ps (request inputs) | `make flat-timing`, run 006 |
 | B0 reserve, merge stage / status read path | at least 200 ps | 196.4 / 197.4 ps | `make flat-timing`, run 006 |
 | Static IR drop, per level | 1% each | lane under 1%, update 0.40%, top under 1% | 006 (estimates: stated SRAM powers) |
 | SLVT share | at most 25% | 3.2% (lane, placed) | 002 |
