@@ -59,6 +59,20 @@ parts of that tree take more than the 291 ps window leaves. The top's own
 report of run 18 read -8.4 ps, and sign-off -14.6 ps. The routed fix-up of
 the request inputs replaced the input buffer of ``req3_data[48]``.
 
+The kit's DRC deck found 6 M4 spacing markers (40 nm) at (153.60, 386.21)
+and (153.60, 391.01) in the top's merged GDS, within lane 1's area, which
+neither partition's own run shows. The run's verdict line is below.
+
+::
+
+  SIGNOFF FAIL l2mc (not signed off): 7 passed; failed: equiv, rtl, placement, macros, grid, routing, antenna,
+  power, ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, goals, record; open: structure,
+  crossings, drc, slack, electrical, levels
+
+Every check listed as failed there except ``record`` failed only because its
+pending row, written before the top was routed, had nothing left to fail
+under it; those rows are gone. The throughput and latency goals pass.
+
 The run also found two faults of the configuration, fixed since: the
 register port's address bits 1:0, which the specification ignores, were not
 listed as unread, and a shift-mode reset crossing entry matched nothing,

@@ -38,7 +38,7 @@ run that made it (records in `runs/`, figures of commit `22f8f7c` and later).
 | Utilization, lane / update | 52% / 54% | 52.7% / 54.4% at placement; update 63.6% after repair | 002, 006 |
 | Channels between partitions | at most 12 um | 5.4 to 5.9 um | 004 |
 | Spare cells | about 2%, within 25 um | 1.56% / 1.45% / 1.86%, within 24.1 um | 002, 005 |
-| Router, DRC and LVS | clean | clean at every level | 006 |
+| Router, DRC and LVS | clean | clean in both partitions; top 6 M4 spacing markers in the merged GDS, LVS clean | 006 |
 | Placed cells, all levels | about 113,000 | about 64,300 synthesized | 001 |
 | Scan chains | every chain shifts | 12 chains flushed | `make scan-flush` |
 
