@@ -26,8 +26,10 @@ PLACE_INPUTS     = $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/post_global_place.tc
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. The netlist and its constraints are copied in, and the flow is told
-# not to build them again.
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# not to build them again. The stock flow's stages write files that no rule
+# names, so it runs one stage at a time (-j1) even when levels run side by
+# side under make -j.
+flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(call level_dir,$(1)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \

@@ -82,7 +82,7 @@ TOP_PLACE_INPUTS     = $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/top_post_glo
                        $(FLOW_SCRIPTS)/top_spares.tcl $(FLOW_SCRIPTS)/top_scan.tcl \
                        $(FLOW_SCRIPTS)/top_post_resize.tcl
 
-top_flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+top_flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_DIR) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
