@@ -40,7 +40,7 @@ early: place-l2mc_lane place-l2mc_update synth-l2mc
 
 # the project's own checks, each run once on a bad input
 test-checks: place-l2mc_lane
-	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py
+	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py tests/test_vt_share.py
 
 ci: lock test-model function flow-ci early test-checks
 
@@ -74,10 +74,15 @@ handoff: layout
 signoff: layout
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
-	for check in flat-timing scan-flush reset-check check-l2mc_lane check-l2mc_update check-l2mc test-layout; do \
+	for check in flat-timing scan-flush reset-check vt-share check-l2mc_lane check-l2mc_update check-l2mc test-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# SLVT share of each level's final netlist, at most 25%
+.PHONY: vt-share
+vt-share:
+	$(PYTHON) scripts/vt_share.py $(foreach level,$(SIGNOFF_LEVELS),$(level)=build/flow/$(level)/views/$(level).v)
 
 # the own layout checks, each also on a bad input, on the built layouts
 test-layout:

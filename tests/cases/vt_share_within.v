@@ -1,0 +1,8 @@
+// Test input of scripts/vt_share.py: 1 SLVT cell in 4 (25%), within the limit.
+module within (input a, output y);
+  wire n1, n2, n3;
+  BUFx2_ASAP7_75t_R u1 (.A(a), .Y(n1));
+  INVx1_ASAP7_75t_L u2 (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_SL u3 (.A(n2), .Y(n3));
+  INVx1_ASAP7_75t_R u4 (.A(n3), .Y(y));
+endmodule
