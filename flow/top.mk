@@ -90,7 +90,7 @@ top_flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_PARTITION_SLOW_LIBS='$(TOP_PARTITION_SLOW_LIBS)' \
   TOP_PARTITION_FAST_LIBS='$(TOP_PARTITION_FAST_LIBS)' \
   TOP_PARTITION_GDS='$(TOP_PARTITION_GDS)' \
-  TOP_FLOW_SDC=$(TOP_FLOW_SDC) \
+  TOP_FLOW_SDC=$(TOP_FLOW_SDC) ECO_RC_EXE=$(RC_EXE) \
   SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v \
   SDC_FILE=$(TOP_RESULTS)/1_2_yosys.sdc \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -196,7 +196,7 @@ $(TOP_VIEWS_SDC): $(call SDC_FUNC,$(TOP_LEVEL))
 TOP_CTS_INPUTS   = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_pre_cts.tcl $(FLOW_SCRIPTS)/top_cts_repair.tcl \
                    $(FLOW_SCRIPTS)/top_scan_wires.tcl $(TOP_FLOW_SDC)
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/top_route_repair.tcl \
-                   $(FLOW_SCRIPTS)/top_route_eco.tcl
+                   $(FLOW_SCRIPTS)/top_route_eco.tcl $(FLOW_SCRIPTS)/rc_extract.tcl
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_final_rc.tcl $(TOP_PARTITION_GDS)
 
 define top_stamp
@@ -275,7 +275,13 @@ views-top-l2mc: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(TOP_LEVEL)_$(corn
 # Routed top: reports, picture and flat timing
 # ===========================================================================
 
-.PHONY: report-routed-l2mc picture-routed-l2mc flat-timing
+.PHONY: report-routed-l2mc picture-routed-l2mc flat-timing power-sources
+
+# Feed points of the top's drop analysis on its M9 straps, written into the
+# sign-off configuration (committed, so that a stale file shows as feed
+# points off the wires).
+power-sources: $(TOP_VIEWS)/$(TOP_LEVEL).def
+	python3 $(FLOW_ROOT)/scripts/power_sources.py --def $< --out $(FLOW_ROOT)/signoff/l2mc_power.toml
 
 # Timing of a stage at one corner a session, so that the generated clock's
 # latency is that corner's alone.

@@ -2,7 +2,10 @@
 # l2mc.toml : top level sign-off configuration
 # ---------------------------------------------------------------------------
 
-include = "signoff/l2mc.limits.toml"
+# The drop analysis feeds the top from points on its M9 straps every 50 um,
+# as the chip's bumps would (signoff/l2mc_power.toml, generated from the
+# routed DEF by scripts/power_sources.py).
+include = ["signoff/l2mc.limits.toml", "signoff/l2mc_power.toml"]
 design  = "design.json"
 
 # axi_clk is clk divided by two outside the block, edge-aligned with it.
