@@ -17,9 +17,11 @@ EQCHECK        ?= eqcheck
 OPENROAD       ?= openroad
 TOOLS_DIR      := $(FLOW_ROOT)/tools
 
-# the layout tool that runs the flow's stages, and the one that draws
+# the layout tool that runs the flow's stages, the one that draws, and the
+# one whose extraction the top's route ECO times on (tools/README.rst)
 PNR_EXE        := $(LAYPNR)
 VIEW_EXE       := $(OPENROAD)
+RC_EXE         := $(OPENROAD)
 
 # ===========================================================================
 # Synthesis
