@@ -1,23 +1,63 @@
 # ---------------------------------------------------------------------------
-# top_route_eco.tcl : own cells for request input ends left short
+# top_route_eco.tcl : own cells for the port ends left short
 # ---------------------------------------------------------------------------
 
-# The rounds leave a few request input ends a few ps short, whose other
-# check has 20 ps or more in hand: a skid register misses hold where the
-# hold cells on the port's net went to its lane register's setup, or the
-# reverse. The routed repair only resizes for hold there, and undoes
-# rounds that cost total slack elsewhere. Each such end gets its own cell
-# here: a delay cell in front of a register that misses hold, or a faster
-# threshold for the cells in front of one that misses setup (same
-# footprint, so no wire moves). The delay cells are routed incrementally.
-# Ends within 5 ps are taken too, for what sign-off's own extraction may
-# differ by.
-set eco_hold_cell BUFx2_ASAP7_75t_SL
-set eco_hold_cost 22.0
-set eco_margin    5.0
+# The routed repair leaves request input ends a few ps short at one corner
+# while the other check has room. The repair's hold cells sit on the port's
+# net ahead of the input buffer, where they serve the lane register (setup
+# bound) and the skid register (hold bound) alike, and the repair only
+# resizes for hold there. Here each short end is traded against its other
+# check, cell by cell, from the end back to the port:
+# - setup short: a cell of the path takes the faster threshold (same
+#   footprint, so no wire moves) if every hold path through it keeps its
+#   margin, or loses none where it had less;
+# - hold short: a cell takes the slower threshold under the same rule for
+#   the setup paths through it; where that is not enough and the end's setup
+#   has room, a delay cell goes in front of the register, routed
+#   incrementally.
+#
+# The windows there are about 15 ps wide, and the router's own extraction
+# read 6.5% more capacitance than sign-off's, which put setup at the request
+# inputs 6 ps better than sign-off found it. So the trades are timed on
+# parasitics extracted in a session of OpenROAD's own (rc_extract.tcl),
+# which equalled sign-off's, and the constraints are read again on them, so
+# that the reference registers are chosen on those wires. The margins cover
+# what sign-off's choice of reference registers, one corner at a time, may
+# differ by from this session's, which has both: 0.4 ps of setup and
+# 0.03 ps of hold on a trial of this script. A wider margin left ends that
+# a one-step swap could not mend.
+set ::eco_script_dir [file dirname [info script]]
+set ::eco_setup_margin 1.0
+set ::eco_hold_margin  0.5
+set ::eco_hold_cell    BUFx2_ASAP7_75t_SL
+set ::eco_hold_cost    22.0
 
-proc eco_slack { pin check corner } {
+proc eco_read_parasitics { tag } {
+  set base [file join $::env(OBJECTS_DIR) eco_$tag]
+  write_def $base.def
+  set ::env(RC_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set ::env(RC_DEF)  $base.def
+  set ::env(RC_SPEF) $base.spef
+  set ::env(RC_UNITS_LIB) [lindex $::env(SLOW_LIB_FILES) 0]
+  exec $::env(ECO_RC_EXE) -no_splash -threads $::env(NUM_CORES) \
+    -exit [file join $::eco_script_dir rc_extract.tcl] > $base.log 2>@1
+  read_spef $base.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    puts [format "top_route_eco: %-4s setup %8.1f ps, hold %8.1f ps on the %s parasitics" \
+      $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $tag]
+  }
+}
+
+proc eco_end_slack { pin check corner } {
   set path [lindex [find_timing_paths -to $pin -path_delay $check -corner $corner] 0]
+  return [expr { $path eq "" ? 1e9 : [get_property $path slack] }]
+}
+
+proc eco_through_slack { pin check corner } {
+  set path [lindex [find_timing_paths -through $pin -path_delay $check -corner $corner] 0]
   return [expr { $path eq "" ? 1e9 : [get_property $path slack] }]
 }
 
@@ -25,117 +65,200 @@ proc eco_register_pin { pin } {
   return [regexp {^[^/]*/(D|SI)$} [get_full_name $pin]]
 }
 
-set block [ord::get_db_block]
-set db    [ord::get_db]
-
-# setup: faster threshold on single-load cells of the path, from its end
-set swapped 0
-foreach end [find_timing_paths -path_delay max -corner slow -slack_max $eco_margin -group_path_count 200 -endpoint_path_count 1] {
-  set pin [get_property $end endpoint]
-  if { ![eco_register_pin $pin] || [eco_slack $pin min fast] < 8.0 } {
-    continue
+# The cell that drives a path point, with its master's stem and threshold,
+# or nothing for ports, macros and partitions.
+proc eco_cell { point } {
+  set pin [get_property $point pin]
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  if { $iterm eq "NULL" || ![$iterm isOutputSignal] } {
+    return {}
   }
-  foreach point [lreverse [get_property $end points]] {
-    if { [eco_slack $pin max slow] >= $eco_margin } {
-      break
-    }
-    set iterm [$block findITerm [get_full_name [get_property $point pin]]]
-    if { $iterm eq "NULL" || ![$iterm isOutputSignal] } {
-      continue
-    }
-    set loads 0
-    foreach other [[$iterm getNet] getITerms] {
-      if { [$other isInputSignal] } {
-        incr loads
-      }
-    }
-    if { $loads != 1 } {
-      break
-    }
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem] } {
-      continue
-    }
-    set faster [$db findMaster ${stem}SL]
-    if { $faster eq "NULL" } {
-      continue
-    }
-    $inst swapMaster $faster
-    incr swapped
-    if { [eco_slack $pin min fast] < 3.0 } {
-      $inst swapMaster [$db findMaster $name]
-      incr swapped -1
-      break
-    }
+  set inst [$iterm getInst]
+  if { [$inst isDoNotTouch] } {
+    return {}
   }
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour] } {
+    return {}
+  }
+  return [list $inst $pin $stem $flavour]
 }
 
-# hold: a delay cell at the register's input where setup has room for it,
-# else a slower threshold on single-load cells of the path, from its end
-set ends {}
-set slowed 0
-foreach end [find_timing_paths -path_delay min -corner fast -slack_max $eco_margin -group_path_count 200 -endpoint_path_count 1] {
-  set pin [get_property $end endpoint]
-  if { ![eco_register_pin $pin] } {
-    continue
+# Swaps the cell to the next threshold in a direction; keeps it if the
+# end gains and the other check through the cell keeps its margin or loses
+# nothing. Returns 1 if kept.
+proc eco_try_swap { cell end check other other_corner other_margin corner direction } {
+  lassign $cell inst pin stem flavour
+  set order {R L SL}
+  set index [expr { [lsearch $order $flavour] + $direction }]
+  if { $index < 0 || $index >= [llength $order] } {
+    return 0
   }
-  if { [eco_slack $pin max slow] >= $eco_hold_cost + $eco_margin } {
-    lappend ends [get_full_name $pin]
-    continue
+  set master [[ord::get_db] findMaster ${stem}[lindex $order $index]]
+  if { $master eq "NULL" } {
+    return 0
   }
-  foreach point [lreverse [get_property $end points]] {
-    if { [eco_slack $pin min fast] >= $eco_margin } {
-      break
-    }
-    set iterm [$block findITerm [get_full_name [get_property $point pin]]]
-    if { $iterm eq "NULL" || ![$iterm isOutputSignal] } {
+  set original [$inst getMaster]
+  set end_before   [eco_end_slack $end $check $corner]
+  set other_before [eco_through_slack $pin $other $other_corner]
+  $inst swapMaster $master
+  set end_after   [eco_end_slack $end $check $corner]
+  set other_after [eco_through_slack $pin $other $other_corner]
+  if { $end_after > $end_before && $other_after >= min($other_margin, $other_before) } {
+    return 1
+  }
+  $inst swapMaster $original
+  return 0
+}
+
+# Walks the path of each short end from the end back, swapping cells until
+# the end meets its margin. Returns the number of swaps kept.
+proc eco_trade { check corner margin other other_corner other_margin direction } {
+  set kept 0
+  foreach path [find_timing_paths -path_delay $check -corner $corner -slack_max $margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if { ![eco_register_pin $end] } {
       continue
     }
-    set loads 0
-    foreach other [[$iterm getNet] getITerms] {
-      if { [$other isInputSignal] } {
-        incr loads
+    foreach point [lreverse [get_property $path points]] {
+      if { [eco_end_slack $end $check $corner] >= $margin } {
+        break
+      }
+      set cell [eco_cell $point]
+      if { $cell eq {} } {
+        continue
+      }
+      # a cell may take two steps (R to L to SL, or back)
+      while { [eco_end_slack $end $check $corner] < $margin &&
+              [eco_try_swap $cell $end $check $other $other_corner $other_margin $corner $direction] } {
+        incr kept
+        lset cell 3 [regsub {^.*_ASAP7_75t_} [[[lindex $cell 0] getMaster] getName] {}]
       }
     }
-    if { $loads != 1 } {
-      break
-    }
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour] } {
-      continue
-    }
-    set slower [$db findMaster ${stem}[expr { $flavour eq "SL" ? "L" : "R" }]]
-    if { $slower eq "NULL" } {
-      continue
-    }
-    set before [eco_slack $pin min fast]
-    $inst swapMaster $slower
-    if { [eco_slack $pin max slow] < $eco_margin || [eco_slack $pin min fast] <= $before } {
-      $inst swapMaster [$db findMaster $name]
-      break
-    }
-    incr slowed
   }
+  return $kept
 }
-if { [llength $ends] > 0 } {
-  global_route -start_incremental
-  set index 0
+
+# The register at a short end may take another flavour or size of its scan
+# flop: the fast threshold's setup time is some 9 ps shorter at the same
+# hold time, and the x4 sizes' hold time some 3 ps longer. Of the variants,
+# the one with the most room at the end, counting a ps of hold as 2.5 of
+# setup (the corners' delay ratio), is kept if every path from its output
+# and its scan input keep their margins or lose none where they had less.
+# Other sizes are only tried where the placement and routing are taken up
+# afterwards.
+proc eco_flop_room { pin } {
+  return [expr { min([eco_end_slack $pin max slow] - $::eco_setup_margin,
+                     2.5 * ([eco_end_slack $pin min fast] - $::eco_hold_margin)) }]
+}
+
+proc eco_flops { any_size } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set kept 0
+  set ends {}
+  foreach check {max min} corner {slow fast} margin [list $::eco_setup_margin $::eco_hold_margin] {
+    foreach path [find_timing_paths -path_delay $check -corner $corner -slack_max $margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if { [regexp {^([^/]*)/D$} [get_full_name $pin] -> name] && $name ni $ends } {
+        lappend ends $name
+      }
+    }
+  }
+  foreach name $ends {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [$inst isDoNotTouch] } {
+      continue
+    }
+    set original [$inst getMaster]
+    if { ![regexp {^SDFHx([1-4])_ASAP7_75t_(R|L|SL)$} [$original getName] -> size flavour] } {
+      continue
+    }
+    set pin [get_pins $name/D]
+    set out [get_pins $name/QN]
+    set scan [get_pins $name/SI]
+    set out_setup  [eco_through_slack $out max slow]
+    set out_hold   [eco_through_slack $out min fast]
+    set scan_setup [eco_end_slack $scan max slow]
+    set scan_hold  [eco_end_slack $scan min fast]
+    set best $original
+    set best_room [eco_flop_room $pin]
+    foreach other_size [expr { $any_size ? {1 2 3 4} : [list $size] }] {
+      foreach other_flavour {R L SL} {
+        set master [$db findMaster SDFHx${other_size}_ASAP7_75t_${other_flavour}]
+        if { $master eq "NULL" || $master eq $original } {
+          continue
+        }
+        $inst swapMaster $master
+        set room [eco_flop_room $pin]
+        if { $room > $best_room &&
+             [eco_through_slack $out max slow] >= min($::eco_setup_margin, $out_setup) &&
+             [eco_through_slack $out min fast] >= min($::eco_hold_margin, $out_hold) &&
+             [eco_end_slack $scan max slow] >= min($::eco_setup_margin, $scan_setup) &&
+             [eco_end_slack $scan min fast] >= min($::eco_hold_margin, $scan_hold) } {
+          set best $master
+          set best_room $room
+        }
+      }
+    }
+    $inst swapMaster $best
+    if { $best ne $original } {
+      incr kept
+    }
+  }
+  return $kept
+}
+
+proc eco_delay_cells {} {
+  set block [ord::get_db_block]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::eco_hold_margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { [eco_register_pin $pin] && [eco_end_slack $pin max slow] >= $::eco_hold_cost + $::eco_setup_margin } {
+      lappend ends [get_full_name $pin]
+    }
+  }
+  set units [expr { double([$block getDbUnitsPerMicron]) }]
   foreach name $ends {
     set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] \
-      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
-      -buffer_name hold_end_$index -net_name hold_end_$index
-    incr index
+    insert_buffer -buffer_cell $::eco_hold_cell -load_pins [get_pins $name] \
+      -location [list [expr { $x / $units }] [expr { $y / $units }]] \
+      -buffer_name hold_end_$::eco_delay_count -net_name hold_end_$::eco_delay_count
+    incr ::eco_delay_count
   }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route {*}$::all_args
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  return [llength $ends]
+}
+
+# Two rounds. The first, on the extracted wires: registers of any size,
+# threshold trades, and delay cells where those were not enough; the
+# changed cells are then placed and routed incrementally. The second, on
+# the wires extracted again: registers of the same footprint and threshold
+# trades, which move no wire.
+set ::eco_faster 0
+set ::eco_slower 0
+set ::eco_flop_count 0
+set ::eco_delay_count 0
+eco_read_parasitics round1
+global_route -start_incremental
+incr ::eco_flop_count [eco_flops 1]
+foreach pass {1 2} {
+  incr ::eco_faster [eco_trade max slow $::eco_setup_margin min fast $::eco_hold_margin  1]
+  incr ::eco_slower [eco_trade min fast $::eco_hold_margin  max slow $::eco_setup_margin -1]
+}
+eco_delay_cells
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$::all_args
+eco_read_parasitics round2
+incr ::eco_flop_count [eco_flops 0]
+foreach pass {1 2} {
+  incr ::eco_faster [eco_trade max slow $::eco_setup_margin min fast $::eco_hold_margin  1]
+  incr ::eco_slower [eco_trade min fast $::eco_hold_margin  max slow $::eco_setup_margin -1]
 }
 foreach corner {slow fast} {
-  puts [format "top_route_repair: %-4s setup %8.1f ps, hold %8.1f ps, %d faster and %d slower cells, %d delay cells" \
-    $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $swapped $slowed [llength $ends]]
+  puts [format "top_route_eco: %-4s setup %8.1f ps, hold %8.1f ps, %d registers changed, %d faster and %d slower cells, %d delay cells" \
+    $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $::eco_flop_count $::eco_faster $::eco_slower $::eco_delay_count]
 }

@@ -8,9 +8,11 @@
 # mended once more on extracted wires, with routes and extraction done
 # again by the repair. The first round keeps the reference registers chosen on the
 # tree before routing, so that hold and setup are first shared out where
-# the placement put them.
+# the placement put them. Setup repair takes out no buffer here: it once
+# took the input buffer of a request port, which sign-off wants at every
+# port that switches.
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin 0 -hold_margin 5 \
+repair_routed_timing -setup_margin 0 -hold_margin 5 -repair_args {-skip_buffer_removal} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 foreach corner {slow fast} {
   puts [format "top_route_repair: %-4s setup %8.1f ps, hold %8.1f ps" $corner \
@@ -23,11 +25,11 @@ foreach corner {slow fast} {
 # 34 ps in hand. The second round reads the constraints again on extracted
 # wires, which sets the references as sign-off does, and mends what is left
 # with a little in hand.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin 3 -hold_margin 3 \
+repair_routed_timing -setup_margin 3 -hold_margin 3 -repair_args {-skip_buffer_removal} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 foreach corner {slow fast} {
   puts [format "top_route_repair: %-4s setup %8.1f ps, hold %8.1f ps, references on extracted wires" $corner \
