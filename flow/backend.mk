@@ -20,15 +20,27 @@ views_dir            = $(FLOW_BUILD)/$(1)/views
 # that the flow repairs hold on the shift paths too; sign-off's modes still
 # hold it. The views' copy also drops the driving cells, which the timing
 # model would count into every arc from the clock port.
+#
+# B0 reserve: the metal-only B0 changes put spare gates of 90 to 140 ps at
+# SS into the lanes' merge stage, so the flow copy asks 215 ps more of its
+# paths into the result queue than the clock does (200 ps, and 15 ps for
+# what flat timing reads worse than the block alone); the views' copy and
+# sign-off's constraints leave it out.
+FLOW_RESERVE_l2mc_lane = set_max_delay 618 \
+  -from [get_cells {u_merge.group_mask* u_merge.use_group* u_merge.merge_base* u_merge.merge_aliased*}] \
+  -to [get_cells {u_queue.g_entry*}]
+
 define backend_constraints
-$(call SDC_FLOW,$(1)): $(call SDC_FUNC,$(1))
+$(call SDC_FLOW,$(1)): $(call SDC_FUNC,$(1)) $(FLOW_ROOT)/flow/backend.mk
 	@mkdir -p $$(dir $$@)
 	sed -e 's/^\([[:space:]]*set_case_analysis[[:space:]].*scan_en.*\)$$$$/# flow copy: scan_en left free/' $$< > $$@.new
 	@! grep -q '^[[:space:]]*set_case_analysis.*scan_en' $$@.new
+	$(if $(FLOW_RESERVE_$(1)),@{ echo ''; echo '# flow copy: B0 reserve of 215 ps more than the clock asks'; \
+	  echo '$(FLOW_RESERVE_$(1)) ;# flow copy: B0 reserve'; } >> $$@.new)
 	@mv $$@.new $$@
 
 $(call level_dir,$(1))/views_func.sdc: $(call SDC_FLOW,$(1))
-	sed -e '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/flow copy: B0 reserve/d' $$< > $$@
 endef
 
 $(foreach level,$(FLOW_PLACED_LEVELS),$(eval $(call backend_constraints,$(level))))

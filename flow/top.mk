@@ -175,7 +175,9 @@ TOP_CORNERS     := slow typical fast
 # which no mode asks for: sign-off holds it constant in both modes, and it
 # changes only between shifts of the 10 ns shift clock. The copy gives it
 # 12 cycles of the capturing clock for setup, and keeps its hold check
-# where it was (-end on both, as axi_clk captures it too).
+# where it was (-end on both, as axi_clk captures it too). The status read
+# path keeps the B0 reserve as the lanes' merge stage does (backend.mk):
+# the flow asks it for 215 ps more than its one clk cycle.
 $(TOP_FLOW_SDC): $(call SDC_FUNC,$(TOP_LEVEL)) $(FLOW_ROOT)/flow/top.mk
 	@mkdir -p $(dir $@)
 	sed -e 's/^\([[:space:]]*set_case_analysis[[:space:]].*scan_en.*\)$$/# flow copy: scan_en left free/' $< > $@.new
@@ -183,7 +185,10 @@ $(TOP_FLOW_SDC): $(call SDC_FUNC,$(TOP_LEVEL)) $(FLOW_ROOT)/flow/top.mk
 	@{ echo ''; \
 	   echo '# flow copy: scan_en changes only between shifts, 10 ns apart'; \
 	   echo 'set_multicycle_path -setup -end 12 -from [get_ports scan_en]'; \
-	   echo 'set_multicycle_path -hold -end 11 -from [get_ports scan_en]'; } >> $@.new
+	   echo 'set_multicycle_path -hold -end 11 -from [get_ports scan_en]'; \
+	   echo ''; \
+	   echo '# flow copy: B0 reserve, 215 ps more than the clocks ask of the status read path'; \
+	   echo 'set_max_delay 618 -from [get_cells {u_axi_regs.status_result* u_command.active* u_command.result*}] -to [get_cells {u_axi_regs.s_axi_rdata*}] ;# flow copy: B0 reserve'; } >> $@.new
 	@mv $@.new $@
 
 $(TOP_VIEWS_SDC): $(call SDC_FUNC,$(TOP_LEVEL))
