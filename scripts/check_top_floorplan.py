@@ -6,9 +6,10 @@
 import argparse
 import fnmatch
 import re
-import subprocess
 import sys
 from collections import defaultdict
+
+from layout_files import Report, make_variable, read_def, read_lef
 
 # ===========================================================================
 # Targets
@@ -49,79 +50,29 @@ PIN_SIDES = [
 # Readers
 # ===========================================================================
 
-def read_lef(paths):
-    masters = {}
-    for path in paths:
-        name = None
-        pin = None
-        for line in open(path):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
-            elif name and words[0] == "SIZE":
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif name and words[0] == "CLASS" and not pin:
-                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif name and words[0] == "PIN":
-                pin = words[1]
-            elif name and pin and words[0] == "DIRECTION":
-                masters[name]["pins"][pin] = words[1]
-            elif name and words[0] == "END" and len(words) > 1:
-                if words[1] == pin:
-                    pin = None
-                elif words[1] == name:
-                    name = None
-    return masters
-
-
-def read_def(path):
-    text = open(path).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    sections = {}
-    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
-        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
-        body = match.group(1) if match else ""
-        sections[name] = [statement.strip() for statement in body.split(";") if statement.strip().startswith("-")]
+def read_top_def(path):
+    text, units, die, sections = read_def(path, ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"))
     rows = [(int(x) / units, int(y) / units, int(count) * int(step) / units)
             for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
-    return units, die, sections, rows
+    return units, [v / units for v in die], sections, rows
 
 
-def make_variable(config, name):
+def top_variable(config, name):
     # The top's configuration needs its partitions' views named; any name
     # serves to read a plain setting.
-    command = ["make", "--no-print-directory", "-f", config, "TOP_PARTITION_LEFS=unused",
-               "--eval", "print-value: ; @echo $(%s)" % name, "print-value"]
-    return subprocess.run(command, capture_output=True, text=True).stdout.strip()
+    return make_variable(config, name, "TOP_PARTITION_LEFS=unused")
 
 
 # ===========================================================================
 # Checks
 # ===========================================================================
 
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def line(self, ok, item, text):
-        print("%-6s %-14s %s" % ("pass" if ok else "FAIL", item, text))
-        if not ok:
-            self.failures += 1
-
-    def info(self, item, text):
-        print("%-6s %-14s %s" % ("info", item, text))
-
-
 def check_top_floorplan(args):
     report = Report()
     masters = read_lef(args.lef)
-    units, die, sections, rows = read_def(args.def_file)
-    core = [float(v) for v in make_variable(args.config, "CORE_AREA").split()]
-    halo_x = float(make_variable(args.config, "MACRO_ROWS_HALO_X"))
+    units, die, sections, rows = read_top_def(args.def_file)
+    core = [float(v) for v in top_variable(args.config, "CORE_AREA").split()]
+    halo_x = float(top_variable(args.config, "MACRO_ROWS_HALO_X"))
     report.info("die", "%.3f x %.3f um" % (die[2] - die[0], die[3] - die[1]))
 
     instances = {}
@@ -237,8 +188,8 @@ def check_top_floorplan(args):
     report.info("pin", "%d signal pins checked against the plan" % placed_pins)
 
     # layers: signals to M7, the grid to M9 with the supply pins there
-    report.line(make_variable(args.config, "MAX_ROUTING_LAYER") == TOP_LAYER, "layers",
-                "MAX_ROUTING_LAYER is %s" % make_variable(args.config, "MAX_ROUTING_LAYER"))
+    report.line(top_variable(args.config, "MAX_ROUTING_LAYER") == TOP_LAYER, "layers",
+                "MAX_ROUTING_LAYER is %s" % top_variable(args.config, "MAX_ROUTING_LAYER"))
     special_layers = set()
     for statement in sections["SPECIALNETS"]:
         special_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d)", statement))
