@@ -2,18 +2,18 @@ name,figure,value
 l2mc_lane,bench_cycles,13546
 l2mc_lane,bench_lane_lookups_per_kcycle,991.96
 l2mc_lane,bench_latency_cycles,11
-l2mc_lane,cell_area_um2,3287.48
+l2mc_lane,cell_area_um2,3322.74
 l2mc_lane,core_area_um2,26747.9
 l2mc_lane,die_area_um2,27137.1
 l2mc_lane,excepted_endpoints,0
 l2mc_lane,exceptions,2
-l2mc_lane,hold_slack_ns,0.00972
+l2mc_lane,hold_slack_ns,0.011433
 l2mc_lane,period_ns,0.833
-l2mc_lane,power_mw,61.0558
-l2mc_lane,setup_slack_ns,0.016097
-l2mc_lane,synth_cells,12217
+l2mc_lane,power_mw,61.1424
+l2mc_lane,setup_slack_ns,0.005405
+l2mc_lane,synth_cells,12192
 l2mc_lane,timed_endpoints,23428
-l2mc_lane,wire_length_um,171298
+l2mc_lane,wire_length_um,174436
 l2mc_update,bench_cycles,13546
 l2mc_update,bench_lane_lookups_per_kcycle,991.96
 l2mc_update,bench_latency_cycles,11
