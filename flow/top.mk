@@ -308,20 +308,26 @@ picture-routed-l2mc: $(TOP_RESULTS)/6_final.gds
 	  PLATFORM_DIR=$(ASAP7_DIR) MACRO_LEFS='$(TOP_PARTITION_LEFS)' IMAGE=$(TOP_DIR)/routed \
 	  $(VIEW_EXE) -exit $(FLOW_SCRIPTS)/top_picture.tcl > routed_picture.log 2>&1
 
-# Flat timing across the levels: each level's final netlist and parasitics,
-# in the static timer alone, one corner a session.
+# Flat timing across the levels: each level's netlist and parasitics as
+# sign-off's own run of that level wrote them (its layout/final.v and
+# parasitics/CORNER.spef), in the static timer alone, one corner a session.
+# Sign-off's extraction is the one that judges, and the router's own read
+# 6.5% more capacitance on the top.
 STA_EXE      ?= sta
 FLAT_OUT     ?= $(TOP_DIR)
-FLAT_NETLISTS = $(TOP_VIEWS)/$(TOP_LEVEL).v $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).v)
-FLAT_SPEFS    = u_lane0=$(FLOW_BUILD)/l2mc_lane/views/l2mc_lane.spef u_lane1=$(FLOW_BUILD)/l2mc_lane/views/l2mc_lane.spef \
-                u_lane2=$(FLOW_BUILD)/l2mc_lane/views/l2mc_lane.spef u_lane3=$(FLOW_BUILD)/l2mc_lane/views/l2mc_lane.spef \
-                u_update=$(FLOW_BUILD)/l2mc_update/views/l2mc_update.spef
+SIGNOFF_OUT  ?= $(FLOW_ROOT)/build/signoff
+FLAT_NETLISTS = $(SIGNOFF_OUT)/$(TOP_LEVEL)/layout/final.v $(foreach level,$(TOP_PARTITIONS),$(SIGNOFF_OUT)/$(level)/layout/final.v)
+flat_spefs    = u_lane0=$(SIGNOFF_OUT)/l2mc_lane/parasitics/$(1).spef u_lane1=$(SIGNOFF_OUT)/l2mc_lane/parasitics/$(1).spef \
+                u_lane2=$(SIGNOFF_OUT)/l2mc_lane/parasitics/$(1).spef u_lane3=$(SIGNOFF_OUT)/l2mc_lane/parasitics/$(1).spef \
+                u_update=$(SIGNOFF_OUT)/l2mc_update/parasitics/$(1).spef
+# set on the command line, FLAT_SPEFS serves both corners (the check's tests)
+FLAT_SPEFS   ?=
 flat-timing:
 	@failed=0; for corner in slow fast; do \
-	  libs='$(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS)'; \
-	  test $$corner = fast && libs='$(call cell_libs,RVT LVT SLVT,FF) $(MACRO_LIBS)'; \
+	  libs='$(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS)'; spef=SS; spefs='$(or $(FLAT_SPEFS),$(call flat_spefs,SS))'; \
+	  test $$corner = fast && { libs='$(call cell_libs,RVT LVT SLVT,FF) $(MACRO_LIBS)'; spef=FF; spefs='$(or $(FLAT_SPEFS),$(call flat_spefs,FF))'; }; \
 	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP=$(TOP_LEVEL) FLAT_NETLISTS='$(FLAT_NETLISTS)' \
-	    FLAT_TOP_SPEF=$(TOP_VIEWS)/$(TOP_LEVEL).spef FLAT_SPEFS='$(FLAT_SPEFS)' \
+	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(TOP_LEVEL)/parasitics/$$spef.spef FLAT_SPEFS="$$spefs" \
 	    FLAT_SDC=$(call SDC_FUNC,$(TOP_LEVEL)) FLAT_REPORT=$(FLAT_OUT)/flat_timing_$$corner.rpt \
 	    $(STA_EXE) -no_splash -exit $(FLOW_ROOT)/scripts/flat_timing.tcl > $(FLAT_OUT)/flat_timing_$$corner.log 2>&1 || failed=1; \
 	  grep "^flat_timing:" $(FLAT_OUT)/flat_timing_$$corner.log || tail -5 $(FLAT_OUT)/flat_timing_$$corner.log; \

@@ -114,7 +114,8 @@ if { [info commands ::clock_arrival::all_latencies] eq "" } {
 
 # Every net with a load must have parasitics. The timer also lists drivers
 # whose nets have no load and so no wire (spare gates, unused adder
-# carries); those are counted apart.
+# carries, the register port's unread address bits); those are counted
+# apart.
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 proc has_load { net } {
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -133,7 +134,12 @@ foreach line [split $text "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  set net [expr { $pin eq "" ? "" : [get_nets -quiet -of_objects $pin] }]
+  if { $pin ne "" } {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    # a top port drives the net of its own name
+    set net [get_nets -quiet $name]
+  }
   if { $net ne "" && ![has_load $net] } {
     incr unloaded
   } else {

@@ -8,10 +8,12 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
-VIEWS = ROOT / "build" / "flow"
-TOP_VIEWS = VIEWS / "l2mc" / "views"
-LANE_SPEF = VIEWS / "l2mc_lane" / "views" / "l2mc_lane.spef"
-UPDATE_SPEF = VIEWS / "l2mc_update" / "views" / "l2mc_update.spef"
+SIGNOFF = ROOT / "build" / "signoff"
+TOP_NETLIST = SIGNOFF / "l2mc" / "layout" / "final.v"
+TOP_SPEF = SIGNOFF / "l2mc" / "parasitics" / "SS.spef"
+LANE_SPEF = SIGNOFF / "l2mc_lane" / "parasitics" / "SS.spef"
+UPDATE_SPEF = SIGNOFF / "l2mc_update" / "parasitics" / "SS.spef"
+UPDATE_NETLIST = SIGNOFF / "l2mc_update" / "layout" / "final.v"
 
 
 def flat_timing(out_dir, **overrides):
@@ -26,13 +28,13 @@ def spefs(lane3):
     return " ".join(pairs)
 
 
-# The good inputs come from the build; without them this test cannot run
-# and fails.
+# The good inputs come from each level's sign-off run; without them this
+# test cannot run and fails.
 @pytest.fixture(scope="module")
 def built():
-    missing = [path for path in (TOP_VIEWS / "l2mc.v", TOP_VIEWS / "l2mc.spef", LANE_SPEF, UPDATE_SPEF)
+    missing = [path for path in (TOP_NETLIST, TOP_SPEF, LANE_SPEF, UPDATE_SPEF, UPDATE_NETLIST)
                if not path.is_file()]
-    assert not missing, f"build the views first (make views-top-l2mc): {missing}"
+    assert not missing, f"run each level's sign-off first (make signoff): {missing}"
 
 
 def test_missing_partition_spef(built, tmp_path):
@@ -43,7 +45,7 @@ def test_missing_partition_spef(built, tmp_path):
 
 
 def test_missing_partition_netlist(built, tmp_path):
-    netlists = [TOP_VIEWS / "l2mc.v", tmp_path / "absent.v", VIEWS / "l2mc_update" / "views" / "l2mc_update.v"]
+    netlists = [TOP_NETLIST, tmp_path / "absent.v", UPDATE_NETLIST]
     result = flat_timing(tmp_path, FLAT_NETLISTS=" ".join(map(str, netlists)))
     assert result.returncode != 0
     assert "missing input" in result.stdout + result.stderr
