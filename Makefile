@@ -68,12 +68,18 @@ handoff: layout
 	  cp constraints/l2mc_func.sdc constraints/l2mc_shift.sdc $(HANDOFF)/l2mc/
 	@ls $(HANDOFF)/*
 
-# Every level in turn, partitions first, since the top's run reads theirs,
+# The two partitions side by side, then the top, whose run reads theirs,
 # then the project's own checks. Each failure is counted and the target
 # fails at the end.
+SIGNOFF_PARTITIONS := l2mc_lane l2mc_update
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml
+
 signoff: layout
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(SIGNOFF_PARTITIONS)) || status=1; \
+	$(MAKE) --no-print-directory signoff-l2mc || status=1; \
 	for check in flat-timing scan-flush reset-check vt-share check-l2mc_lane check-l2mc_update check-l2mc test-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
