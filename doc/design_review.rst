@@ -177,3 +177,24 @@ failing case that led to the change.
      - Partition scan inputs carry a 60 ps minimum delay and 600 ps maximum,
        and the top keeps at least 60 ps at FF on every chain wire.
      - top run 15 and flat timing (runs/005)
+   * - C4
+     - The lane's M5 straps at 2.70 um cross two mirrored SRAMs within 60 nm
+       of their pin edge, and the straps' vias onto the SRAMs' M4 supply
+       stripes put an M4 pad 36 nm from the wire leaving each signal pin
+       there, under the 40 nm of M4.S.2. The router does not see the rule,
+       and sign-off's sampled DRC found it once, in the top's GDS.
+     - medium
+     - The grid script removes every M4 to M5 via within 60 nm of an SRAM's
+       pin edge (110 in the lane, none in the update partition); the
+       stripes keep the vias of the macro's other straps.
+     - lane run 9 (runs/007): no M4 pair closer than 40 nm across the
+       lane's GDS; the lane's and the top's sign-off DRC
+   * - C5
+     - The B0 stepping adds spare gates of 90 to 140 ps at SS to the lanes'
+       merge stage and the top's status read path, which kept only 196.4
+       and 197.4 ps of the 200 ps of setup slack that needs, read flat.
+     - medium
+     - The flow's copies of the constraints ask both paths for 215 ps more
+       than the clock does (``set_max_delay 618``, flow copies only); the
+       views' and sign-off's constraints leave it out.
+     - lane run 9 and top run 20 (runs/007), flat timing's B0 reserve
