@@ -58,8 +58,6 @@ export PDN_TCL                = $(PARTITION_FLOW_DIR)/scripts/top_pdn.tcl
 export PRE_IO_PLACEMENT_TCL   = $(PARTITION_FLOW_DIR)/scripts/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PARTITION_FLOW_DIR)/scripts/top_post_global_place.tcl
 export POST_RESIZE_TCL        = $(PARTITION_FLOW_DIR)/scripts/top_post_resize.tcl
-# Repair keeps every buffer, so that each switching port keeps its own.
-export SKIP_BUFFER_REMOVAL    = 1
 
 # chains of the top's own flops, in the order of their scan ports
 export TOP_SCAN_CHAINS        = 10:clk 11:axi_clk

@@ -4,9 +4,24 @@
 
 # The top's paths cross partitions over 100 to 450 um. Repair of slew and
 # length alone strings weak buffers along them, so they are repaired for
-# setup here, at the placement's wire estimate. No buffer is taken out: the
-# repair once took the input buffers of request ports, which sign-off wants
-# at every port that switches.
+# setup here, at the placement's wire estimate.
+#
+# The input buffers just put at the ports are held first: this repair once
+# took those of request ports, which sign-off wants at every port that
+# switches. Repair keeps its buffer removal everywhere else (without it the
+# routed top missed setup by 92 ps).
+set port_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if { [string match BUF* [get_property $cell ref_name]] } {
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
+puts "top_post_resize: [llength $port_buffers] input buffers held"
+
 estimate_parasitics -placement
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup
 report_worst_slack -max

@@ -21,14 +21,13 @@
 # inputs 6 ps better than sign-off found it. So the trades are timed on
 # parasitics extracted in a session of OpenROAD's own (rc_extract.tcl),
 # which equalled sign-off's, and the constraints are read again on them, so
-# that the reference registers are chosen on those wires. The margins cover
-# what sign-off's choice of reference registers, one corner at a time, may
-# differ by from this session's, which has both: 0.4 ps of setup and
-# 0.03 ps of hold on a trial of this script. A wider margin left ends that
-# a one-step swap could not mend.
+# that the reference registers are chosen on those wires. The base margins
+# cover what else sign-off, one corner a session, reads worse at the port
+# ends than this session with both corners: 2.8 ps of setup and 1.9 ps of
+# hold on top run 24. The reference registers' offsets are added to them.
 set ::eco_script_dir [file dirname [info script]]
-set ::eco_setup_margin 1.0
-set ::eco_hold_margin  0.5
+set ::eco_base_setup_margin 3.5
+set ::eco_base_hold_margin  2.0
 set ::eco_hold_cell    BUFx2_ASAP7_75t_SL
 set ::eco_hold_cost    22.0
 
@@ -45,10 +44,27 @@ proc eco_read_parasitics { tag } {
   set ::clock_tree_built 1
   read_sdc $::env(TOP_FLOW_SDC)
   set_propagated_clock [all_clocks]
+  eco_reference_margins
   foreach corner {slow fast} {
     puts [format "top_route_eco: %-4s setup %8.1f ps, hold %8.1f ps on the %s parasitics" \
       $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $tag]
   }
+}
+
+# Sign-off takes each corner's reference register nearest that corner's
+# mean clock arrival; this session's, with both corners, stands off the mean
+# at each corner (0.8 ps early at SS and 0.8 ps late at FF on top run 24),
+# and port ends read that much worse at sign-off. The margins grow by those
+# offsets.
+proc eco_reference_margins {} {
+  set reference [lindex [at_mean_arrival clk] end]
+  set sinks [::clock_arrival::sinks clk]
+  set early [expr { [dict get $sinks slow $reference] - [mean_clock_arrival clk slow] }]
+  set late  [expr { [dict get $sinks fast $reference] - [mean_clock_arrival clk fast] }]
+  set ::eco_setup_margin [expr { $::eco_base_setup_margin + max(0.0, -$early) }]
+  set ::eco_hold_margin  [expr { $::eco_base_hold_margin + max(0.0, $late) }]
+  puts [format "top_route_eco: reference %+.1f ps off the mean at SS, %+.1f ps at FF; margins %.1f and %.1f ps" \
+    $early $late $::eco_setup_margin $::eco_hold_margin]
 }
 
 proc eco_end_slack { pin check corner } {
@@ -231,6 +247,20 @@ proc eco_delay_cells {} {
   }
   return [llength $ends]
 }
+
+# The ports' input buffers, held through the repairs (top_post_resize.tcl),
+# may change threshold here like any other cell of a path: each stays a
+# buffer of the same footprint.
+set port_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if { [string match BUF* [get_property $cell ref_name]] } {
+      lappend port_buffers $cell
+    }
+  }
+}
+unset_dont_touch $port_buffers
 
 # Two rounds. The first, on the extracted wires: registers of any size,
 # threshold trades, and delay cells where those were not enough; the
