@@ -80,7 +80,7 @@ signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(SIGNOFF_PARTITIONS)) || status=1; \
 	$(MAKE) --no-print-directory signoff-l2mc || status=1; \
-	for check in flat-timing scan-flush reset-check vt-share check-l2mc_lane check-l2mc_update check-l2mc test-layout; do \
+	for check in flat-timing top-drop scan-flush reset-check vt-share check-l2mc_lane check-l2mc_update check-l2mc test-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -92,4 +92,4 @@ vt-share:
 
 # the own layout checks, each also on a bad input, on the built layouts
 test-layout:
-	$(PYTHON) -m pytest -q tests/test_top_checks.py tests/test_scan_flush.py tests/test_flat_timing.py
+	$(PYTHON) -m pytest -q tests/test_top_checks.py tests/test_scan_flush.py tests/test_flat_timing.py tests/test_top_drop.py

@@ -280,7 +280,7 @@ views-top-l2mc: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(TOP_LEVEL)_$(corn
 # Routed top: reports, picture and flat timing
 # ===========================================================================
 
-.PHONY: report-routed-l2mc picture-routed-l2mc flat-timing power-sources
+.PHONY: report-routed-l2mc picture-routed-l2mc flat-timing power-sources top-drop
 
 # Feed points of the top's drop analysis on its M9 straps, written into the
 # sign-off configuration (committed, so that a stale file shows as feed
@@ -331,4 +331,19 @@ flat-timing:
 	    FLAT_SDC=$(call SDC_FUNC,$(TOP_LEVEL)) FLAT_REPORT=$(FLAT_OUT)/flat_timing_$$corner.rpt \
 	    $(STA_EXE) -no_splash -exit $(FLOW_ROOT)/scripts/flat_timing.tcl > $(FLAT_OUT)/flat_timing_$$corner.log 2>&1 || failed=1; \
 	  grep "^flat_timing:" $(FLAT_OUT)/flat_timing_$$corner.log || tail -5 $(FLAT_OUT)/flat_timing_$$corner.log; \
+	done; exit $$failed
+
+# Static drop of the top's grid from its feed points, with each partition's
+# current spread over the vias on its supply pins: it stands in for
+# sign-off's drop analysis at the top, which draws a partition's power at
+# one node. It reads sign-off's own runs of the three levels for the
+# layout and the powers.
+TOP_DROP_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_PARTITION_LEFS)
+top-drop:
+	@failed=0; for net in VDD VSS; do \
+	  python3 $(FLOW_ROOT)/scripts/top_drop.py --def $(SIGNOFF_OUT)/$(TOP_LEVEL)/layout/final.def \
+	    --lef $(TOP_DROP_LEFS) --rc $(ASAP7_DIR)/setRC.tcl \
+	    --power $(SIGNOFF_OUT)/$(TOP_LEVEL)/power/instances.tsv \
+	    --blocks $(foreach level,$(TOP_PARTITIONS),$(SIGNOFF_OUT)/$(level)/report.json) \
+	    --sources $(FLOW_ROOT)/signoff/l2mc_power.toml --net $$net || failed=1; \
 	done; exit $$failed
