@@ -198,3 +198,12 @@ failing case that led to the change.
        than the clock does (``set_max_delay 618``, flow copies only); the
        views' and sign-off's constraints leave it out.
      - lane run 9 and top run 20 (runs/007), flat timing's B0 reserve
+   * - C6
+     - Fed at points every 50 um along its M9 straps, as the chip grid feeds
+       it, rather than over whole straps, the top's grid of 1.6 um M8 and M9
+       straps at 21.6 um drops 1.08% (VDD) and 1.25% (VSS), with each
+       partition's current over its M6 pins, mostly along M9 and M7.
+     - medium
+     - M8 and M9 straps at their widest (2 um) and 10.8 um apart, which
+       gives 297 feed points a rail.
+     - ``make top-drop`` on top runs 20 and 25 (runs/007)
