@@ -145,6 +145,46 @@ cause and the fix.
      - 0
      - n/a
      - n/a
+   * - 007
+     - ``l2mc_lane``
+     - sign-off, PASS
+     - +5.4
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 18,359
+     - 3,322.7 cells
+   * - 007
+     - ``l2mc_update``
+     - sign-off, PASS
+     - +4.4
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 7,785
+     - 1,200.5 cells
+   * - 007
+     - ``l2mc`` (top run 20)
+     - sign-off
+     - +3.3
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - n/a
+     - 2,802.6 cells
+   * - 007
+     - ``l2mc`` (top run 25)
+     - sign-off, OPEN
+     - +1.3
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - n/a
+     - 2,761.3 cells
 
 2 RTL freeze
 ============
@@ -165,3 +205,5 @@ outlines stay as the specified utilization gave them at placement:
    004_top_first_route
    005_top_timing_closure
    006_first_signoff
+   007_top_closure
+   008_clean_signoff

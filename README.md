@@ -18,27 +18,35 @@ on the east edge.
 
 ## Status
 
-The design is **not signed off**. Every level reaches GDS with `make layout`,
-and the sign-off command was run whole on every level (run 006). The update
-partition and the lane give SIGNOFF PASS. The top does not yet; its open
-items stand in `signoff/pending` with their figures. The table gives the
+The design is **not signed off**. `make signoff` rebuilds every level from
+a clean checkout to GDS, runs the sign-off command on each and then the
+project's own checks; run 008 did so on commit `fcc13dc` in 1 h 34 min. The
+update partition and the lane give SIGNOFF PASS. The top passes every check
+but the static drop, which stays open with a reason that starts with
+'tool:': the command's drop analysis draws each partition's power at one
+M1 node at its centre rather than over its M6 supply pins, and so reads
+3.3% (VDD) and 3.8% (VSS) at the lanes' centres. `make top-drop` stands in
+for it, with each partition's current spread over the vias on its pins.
+The top's figures were recorded after run 008 (its `record` item was open
+there). The open items stand in `signoff/pending` with their figures. The table gives the
 specification's targets against the latest measured results, each with the
-run that made it (records in `runs/`, figures of commit `22f8f7c` and later).
+run that made it (records in `runs/`, figures of commit `fcc13dc` and later).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 006, bench `+test=workload` |
-| Request to resolved mask | at most 12 cycles | 11 cycles | 006, every bench run |
-| Setup at SS, lane / update / top | slack >= 0 | +16.1 / +4.4 / -14.6 ps | 006 (estimates: typical-only SRAM views) |
-| Hold at FF, lane / update / top | slack >= 0 | +9.7 / +13.3 / -0.3 ps | 006 |
-| Flat timing across the levels, SS setup / FF hold | slack >= 0 | -6.9 / -0.7 ps (request inputs) | `make flat-timing`, run 006 |
-| B0 reserve, merge stage / status read path | at least 200 ps | 196.4 / 197.4 ps | `make flat-timing`, run 006 |
-| Static IR drop, per level | 1% each | lane under 1%, update 0.40%, top under 1% | 006 (estimates: stated SRAM powers) |
-| SLVT share | at most 25% | 3.2% (lane, placed) | 002 |
-| Utilization, lane / update | 52% / 54% | 52.7% / 54.4% at placement; update 63.6% after repair | 002, 006 |
+| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 007, bench `+test=workload` |
+| Request to resolved mask | at most 12 cycles | 11 cycles | 007, every bench run |
+| Setup at SS, lane / update / top | slack >= 0 | +5.4 / +4.4 / +1.3 ps | 007 (estimates: typical-only SRAM views) |
+| Hold at FF, lane / update / top | slack >= 0 | +11.4 / +13.3 / +0.6 ps | 007 |
+| Flat timing across the levels, SS setup / FF hold | slack >= 0 | +1.3 / +0.6 ps | `make flat-timing`, 007 |
+| B0 reserve, merge stage / status read path | at least 200 ps | 346.5 / 290.0 ps | `make flat-timing`, 007 |
+| Static IR drop, lane / update | 1% each | 0.42% / 0.40% | 007 (estimates: stated SRAM powers) |
+| Static IR drop, top, from M9 feed points every 50 um | 1% | 0.40% VDD, 0.62% VSS by `make top-drop`; sign-off's analysis open (tool) | 007 (estimates) |
+| SLVT share, lane / update / top | at most 25% | 2.4% / 6.1% / 16.2% of the final cells | `make vt-share`, 007 |
+| Utilization, lane / update | 52% / 54% | 52.7% / 54.4% at placement; 55.0% / 63.6% after repair | 002, 007 |
 | Channels between partitions | at most 12 um | 5.4 to 5.9 um | 004 |
 | Spare cells | about 2%, within 25 um | 1.56% / 1.45% / 1.86%, within 24.1 um | 002, 005 |
-| Router, DRC and LVS | clean | clean in both partitions; top 6 M4 spacing markers in the merged GDS, LVS clean | 006 |
+| Router, DRC and LVS | clean | clean at every level (DRC on the command's sampled windows) | 007 |
 | Placed cells, all levels | about 113,000 | about 64,300 synthesized | 001 |
 | Scan chains | every chain shifts | 12 chains flushed | `make scan-flush` |
 
@@ -76,7 +84,7 @@ change needs a reason from a report, a review or a failing test.
 The required tools are the machine's `signoff` command, which is the
 project's sign-off, and the synthesis, layout, simulation and equivalence
 tools named in `tools/README.rst`, with OpenROAD-flow-scripts, OpenROAD,
-Verilator and Python 3 with pytest. The test command, which CI runs through
+Verilator and Python 3 with pytest and numpy. The test command, which CI runs through
 `.ci/run`, is:
 
     make ci
@@ -86,6 +94,9 @@ against the model, runs the bench, its coverage and its mutants through `signoff
 the lane through global placement with its checks and equivalence proof,
 runs the early sign-off of every level, and runs the project's own checks,
 each also on a bad input. `make route-LEVEL` takes a level to GDS,
-`make flat-timing` times the whole hierarchy, and `make scan-flush` shifts
-every scan chain of the final netlists. `build/` may be a link to a cache
+`make flat-timing` times the whole hierarchy on the levels' sign-off
+netlists and parasitics, `make top-drop` solves the top's grid, `make
+vt-share` counts SLVT cells, and `make scan-flush` shifts every scan chain
+of the final netlists. `make signoff` runs all of them after the sign-off
+command on every level. `build/` may be a link to a cache
 folder.
