@@ -235,6 +235,20 @@ the top, measured from feed points on the M9 straps every 50 um. For the
 analysis, each 256x128 SRAM takes 1.4 mW, each 256x64 0.9 mW and the 256x32
 0.5 mW.
 
+The straps are given in the table below. The lane's M5 straps stand at half
+the partitions' pitch for the drop along its SRAM channels, and none of
+their vias onto an SRAM's supply stripes lies within 60 nm of its pin edge.
+
+=======  ==================  ==================  ===============
+Layer    Partitions          Top                 Width (um)
+=======  ==================  ==================  ===============
+M5       5.4 um (lane 2.7)   5.4 um              0.12
+M6       5.4 um              5.4 um              0.288
+M7       none                10.8 um             0.544
+M8       none                10.8 um             2.0
+M9       none                10.8 um             2.0
+=======  ==================  ==================  ===============
+
 9 Test and late change
 ======================
 
