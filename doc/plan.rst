@@ -15,13 +15,13 @@ the partition ports, the pipeline, clocking, floorplan and budgets.
 
 The design has three signed-off levels, listed below.
 
-==============  =========  =============  ===========================================  ===========
-Level           Instances  Planned cells  Macros                                       Top layer
-==============  =========  =============  ===========================================  ===========
-``l2mc``        1          10,000 own     none                                         M7
-``l2mc_lane``   4          21,000         4 x fakeram_256x128, 8 x fakeram_256x64      M6
-``l2mc_update`` 1          19,000         4 x fakeram_256x128, 1 x fakeram7_256x32     M6
-==============  =========  =============  ===========================================  ===========
+===============  =========  =============  ===========================================  ===========
+Level            Instances  Planned cells  Macros                                       Top layer
+===============  =========  =============  ===========================================  ===========
+``l2mc``         1          10,000 own     none                                         M7
+``l2mc_lane``    4          21,000         4 x fakeram_256x128, 8 x fakeram_256x64      M6
+``l2mc_update``  1          19,000         4 x fakeram_256x128, 1 x fakeram7_256x32     M6
+===============  =========  =============  ===========================================  ===========
 
 The lanes are ``u_lane0`` to ``u_lane3`` and the update partition is
 ``u_update``. The lane's SRAMs are ``u_ip0`` to ``u_ip3``, ``u_mac0``,
