@@ -1,6 +1,6 @@
-=====================================
+======================================
 Dandenong-L2MC interface specification
-=====================================
+======================================
 
 1 Function
 ==========
@@ -373,22 +373,22 @@ Writes follow WSTRB byte by byte. A read or write of an address not listed
 returns SLVERR, with read data 0. Writes to read-only registers are ignored
 with OKAY.
 
-===============  ======  ====  ===========================================================
-Offset           Name    Type  Fields
-===============  ======  ====  ===========================================================
-0x000            ID      RO    0x4C324D43
-0x004            STATUS  RO    [0] core ready (core reset ended and tables cleared),
-                               [1] command busy
-0x008            CONFIG  RO    [4:0] ``NUM_PROFILES``
-0x00C        ECC_INJECT  RW    [5:0] first bit, [6] first enable, [13:8] second bit,
-                               [14] second enable
-0x010         CMD_DATA0  RW    command argument
-0x014         CMD_DATA1  RW    command argument
-0x018            CMD     RW    [3:0] opcode, [4] MAC way, [5] MAC update,
-                               [25:16] index; a write with WSTRB[0] set issues it
-0x01C        CMD_STATUS  RO    [0] busy, [7:4] result code of the last command
-0x100 + 0x20L + 4n  COUNT  RO  counter ``n`` of lane ``L``
-===============  ======  ====  ===========================================================
+==================  ==========  ====  ===========================================================
+Offset              Name        Type  Fields
+==================  ==========  ====  ===========================================================
+0x000               ID          RO    0x4C324D43
+0x004               STATUS      RO    [0] core ready (core reset ended and tables cleared),
+                                      [1] command busy
+0x008               CONFIG      RO    [4:0] ``NUM_PROFILES``
+0x00C               ECC_INJECT  RW    [5:0] first bit, [6] first enable, [13:8] second bit,
+                                      [14] second enable
+0x010               CMD_DATA0   RW    command argument
+0x014               CMD_DATA1   RW    command argument
+0x018               CMD         RW    [3:0] opcode, [4] MAC way, [5] MAC update,
+                                      [25:16] index; a write with WSTRB[0] set issues it
+0x01C               CMD_STATUS  RO    [0] busy, [7:4] result code of the last command
+0x100 + 0x20L + 4n  COUNT       RO    counter ``n`` of lane ``L``
+==================  ==========  ====  ===========================================================
 
 Only the listed fields are stored, and every other bit reads 0. A ``CMD``
 write while a command is busy is refused with SLVERR whatever its WSTRB, and

@@ -195,13 +195,13 @@ utilization. The implemented sizes come from the first synthesis (run 001),
 whose cell areas are well below the plan's, and from the SRAM heights, which
 set the partitions' heights. Both are below.
 
-==============  ============  ==============  ===========  ==================  ====================
-Level           Macro area    Cell area       Utilization  First size (um)     Implemented (um)
-==============  ============  ==============  ===========  ==================  ====================
-``l2mc_lane``   11,236 um2    2,329 um2       52%          255 x 108           255.096 x 106.38
-``l2mc_update`` 5,969 um2     889 um2         54%          181 x 88.56         151.74 x 86.94
-``l2mc``        none          2,707 um2       none         290 x 575           290.52 x 551.88
-==============  ============  ==============  ===========  ==================  ====================
+===============  ============  ==============  ===========  ==================  ====================
+Level            Macro area    Cell area       Utilization  First size (um)     Implemented (um)
+===============  ============  ==============  ===========  ==================  ====================
+``l2mc_lane``    11,236 um2    2,329 um2       52%          255 x 108           255.096 x 106.38
+``l2mc_update``  5,969 um2     889 um2         54%          181 x 88.56         151.74 x 86.94
+``l2mc``         none          2,707 um2       none         290 x 575           290.52 x 551.88
+===============  ============  ==============  ===========  ==================  ====================
 
 Partition heights are whole multiples of two cell rows (0.54 um), so that a
 mirrored lane keeps its supply rails aligned. SRAMs stand on multiples of

@@ -16,13 +16,13 @@ The counts per level are below. Each router-port profile costs about 110
 cells of a lane, from trial syntheses of the lane at 8, 16 and 24 profiles
 (11,062, 11,886 and 12,788 cells).
 
-==============  =============  =================  =========  ==========
-Level           Planned cells  Synthesized cells  Registers  Cell area
-==============  =============  =================  =========  ==========
-``l2mc_lane``   21,000         12,209             5,191      2,329 um2
-``l2mc_update`` 19,000         5,775              1,480      889 um2
-``l2mc`` own    10,000         9,661              2,880      1,445 um2
-==============  =============  =================  =========  ==========
+===============  =============  =================  =========  ==========
+Level            Planned cells  Synthesized cells  Registers  Cell area
+===============  =============  =================  =========  ==========
+``l2mc_lane``    21,000         12,209             5,191      2,329 um2
+``l2mc_update``  19,000         5,775              1,480      889 um2
+``l2mc`` own     10,000         9,661              2,880      1,445 um2
+===============  =============  =================  =========  ==========
 
 With four lanes the total is about 64,300 synthesized cells. ``NUM_PROFILES``
 was set to 24, the largest accepted value, and the design still stands about

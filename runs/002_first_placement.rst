@@ -14,16 +14,16 @@ placement, to judge the floorplans and the placed timing.
 
 The figures at global placement are below.
 
-==============  ========================  ===========  ========  =======  ==========  ===========
-Level           Die (um)                  Utilization  WNS (ps)  TNS      Chains      Spares
-==============  ========================  ===========  ========  =======  ==========  ===========
-``l2mc_lane``   255.096 x 106.38          52.7%        +64.9     0        2,622 and   26 clusters,
-                                                                          2,621       1.56%,
-                                                                                      23.9 um
-``l2mc_update`` 151.74 x 86.94            54.4%        +29.8     0        749 and     9 clusters,
-                                                                          749         1.45%,
-                                                                                      23.8 um
-==============  ========================  ===========  ========  =======  ==========  ===========
+===============  ========================  ===========  ========  =======  ==========  ===========
+Level            Die (um)                  Utilization  WNS (ps)  TNS      Chains      Spares
+===============  ========================  ===========  ========  =======  ==========  ===========
+``l2mc_lane``    255.096 x 106.38          52.7%        +64.9     0        2,622 and   26 clusters,
+                                                                           2,621       1.56%,
+                                                                                       23.9 um
+``l2mc_update``  151.74 x 86.94            54.4%        +29.8     0        749 and     9 clusters,
+                                                                           749         1.45%,
+                                                                                       23.8 um
+===============  ========================  ===========  ========  =======  ==========  ===========
 
 The lane's worst path at placement is the MAC key compare at edge 7
 (``u_match.entry_group`` to ``u_match.mac_hit``). The update partition's is
