@@ -141,7 +141,15 @@ written before it had a row to compare, and left the drop open:
   SIGNOFF FAIL l2mc (not signed off): 28 passed; failed: record; open: ir
 
 Its figures stand in ``runs/signoff.csv`` and the row is gone from the
-pending list. The routing, DRC (336 sampled windows, no marker), LVS,
+pending list. A whole run of the same layout after that (commit
+``5c7c785``, without ``--record``) matched them and left only the drop
+open:
+
+::
+
+  PASS  record  18 of 18 items passed
+  SIGNOFF OPEN l2mc (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+ The routing, DRC (336 sampled windows, no marker), LVS,
 electrical (every port buffered), timing in both modes, crossings, levels
 and goals passed.
 

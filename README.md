@@ -27,8 +27,10 @@ but the static drop, which stays open with a reason that starts with
 M1 node at its centre rather than over its M6 supply pins, and so reads
 3.3% (VDD) and 3.8% (VSS) at the lanes' centres. `make top-drop` stands in
 for it, with each partition's current spread over the vias on its pins.
-The top's figures were recorded after run 008 (its `record` item was open
-there). The open items stand in `signoff/pending` with their figures. The table gives the
+The top's figures were recorded after run 008, whose `record` item was
+open for want of them; a whole run of the top afterwards gave SIGNOFF OPEN
+with 29 checks passed and only the drop open (run 007). The open items
+stand in `signoff/pending` with their figures. The table gives the
 specification's targets against the latest measured results, each with the
 run that made it (records in `runs/`, figures of commit `fcc13dc` and later).
 
