@@ -149,9 +149,9 @@ open:
 
   PASS  record  18 of 18 items passed
   SIGNOFF OPEN l2mc (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
- The routing, DRC (336 sampled windows, no marker), LVS,
-electrical (every port buffered), timing in both modes, crossings, levels
-and goals passed.
+
+The routing, DRC (336 sampled windows, no marker), LVS, electrical (every
+port buffered), timing in both modes, crossings, levels and goals passed.
 
 7 Not run
 =========
