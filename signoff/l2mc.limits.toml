@@ -76,3 +76,10 @@ min = 991.7
 [[goal]]
 figure = "bench_max_latency_cycles"        # request to resolved mask
 max = 12
+
+# Outline at RTL freeze: 290.52 x 551.88 um, the partitions stacked with
+# channels of at most 12 um, about 1:2
+
+[[goal]]
+figure = "die_area_um2"
+max = 160340

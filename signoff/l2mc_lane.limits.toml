@@ -27,3 +27,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 255.096 x 106.38 um, from 52% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 27140

@@ -27,3 +27,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 151.74 x 86.94 um, from 54% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 13195
