@@ -40,7 +40,7 @@ early: place-l2mc_lane place-l2mc_update synth-l2mc
 
 # the project's own checks, each run once on a bad input
 test-checks: place-l2mc_lane
-	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py tests/test_vt_share.py
+	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py tests/test_vt_share.py tests/test_spare_cells.py
 
 ci: lock test-model function flow-ci early test-checks
 
@@ -80,7 +80,7 @@ signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(SIGNOFF_PARTITIONS)) || status=1; \
 	$(MAKE) --no-print-directory signoff-l2mc || status=1; \
-	for check in flat-timing top-drop scan-flush reset-check vt-share check-l2mc_lane check-l2mc_update check-l2mc test-layout; do \
+	for check in flat-timing top-drop scan-flush reset-check vt-share spare-cells check-l2mc_lane check-l2mc_update check-l2mc test-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -89,6 +89,13 @@ signoff: layout
 .PHONY: vt-share
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(foreach level,$(SIGNOFF_LEVELS),$(level)=build/flow/$(level)/views/$(level).v)
+
+# spare clusters of each level's final layout, 2.0% +- 0.2% within 25 um
+.PHONY: spare-cells
+spare-cells:
+	$(PYTHON) scripts/spare_cells.py $(foreach level,$(SIGNOFF_LEVELS),$(level)=$(call results_dir,$(level))/6_final.def) \
+	  --lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS) $(TOP_PARTITION_LEFS)
 
 # the own layout checks, each also on a bad input, on the built layouts
 test-layout:
