@@ -333,12 +333,15 @@ flat-timing:
 	  grep "^flat_timing:" $(FLAT_OUT)/flat_timing_$$corner.log || tail -5 $(FLAT_OUT)/flat_timing_$$corner.log; \
 	done; exit $$failed
 
-# Static drop of the top's grid from its feed points, with each partition's
-# current spread over the vias on its supply pins: it stands in for
-# sign-off's drop analysis at the top, which draws a partition's power at
-# one node. It reads sign-off's own runs of the three levels for the
-# layout and the powers.
-TOP_DROP_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_PARTITION_LEFS)
+# Static drop of the top's grid from its feed points down to its rails, with
+# each partition's current spread over the vias on its supply pins: it
+# stands in for sign-off's drop analysis at the top, which draws a
+# partition's power at one node. It reads sign-off's own runs of the three
+# levels for the layout and the powers, and the cells' LEFs for their
+# centres on the rails.
+TOP_DROP_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(TOP_PARTITION_LEFS)
 top-drop:
 	@failed=0; for net in VDD VSS; do \
 	  python3 $(FLOW_ROOT)/scripts/top_drop.py --def $(SIGNOFF_OUT)/$(TOP_LEVEL)/layout/final.def \
