@@ -21,12 +21,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # run over the whole die, and the M9 straps are the top's supply pins.
 # Fed every 50 um along its M9 straps, the top dropped 1.25% with 1.6 um
 # M8 and M9 straps at 21.6 um, mostly along M9 and M7: M8 and M9 are at
-# their widest (2 um) and twice as dense.
+# their widest (2 um) and twice as dense. M5 is twice as dense as in the
+# partitions: at 5.4 um the partitions' halos cut the last strap pair of
+# the west strip, and its rails ran 5 um from a strap (1.05% on VSS).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.80 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 10.80 -offset 4.000
