@@ -79,7 +79,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/fl
                        $(FLOW_SCRIPTS)/top_floorplan.tcl $(FLOW_SCRIPTS)/top_pdn.tcl \
                        $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/pdn_check.tcl
 TOP_PLACE_INPUTS     = $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/top_post_global_place.tcl \
-                       $(FLOW_SCRIPTS)/top_spares.tcl $(FLOW_SCRIPTS)/top_scan.tcl \
+                       $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
                        $(FLOW_SCRIPTS)/top_post_resize.tcl
 
 top_flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -11,7 +11,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
-LANE = ROOT / "build" / "flow" / "l2mc_lane"
+FLOW = Path(os.environ.get("FLOW_BUILD", ROOT / "build" / "flow"))
+LANE = FLOW / "l2mc_lane"
 LANE_DEF = LANE / "placed.def"
 LANE_CHAINS = LANE / "results" / "asap7" / "l2mc_lane" / "base" / "scan_chains.txt"
 

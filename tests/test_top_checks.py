@@ -11,8 +11,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LEF = FLOW_HOME / "platforms" / "asap7" / "lef"
-TOP_DEF = ROOT / "build" / "flow" / "l2mc" / "placed.def"
-VIEWS = [ROOT / "build" / "flow" / level / "views" / f"{level}.lef" for level in ("l2mc_lane", "l2mc_update")]
+FLOW = Path(os.environ.get("FLOW_BUILD", ROOT / "build" / "flow"))
+TOP_DEF = FLOW / "l2mc" / "placed.def"
+VIEWS = [FLOW / level / "views" / f"{level}.lef" for level in ("l2mc_lane", "l2mc_update")]
 LEFS = [LEF / "asap7_tech_1x_201209.lef", LEF / "asap7sc7p5t_28_R_1x_220121a.lef",
         LEF / "asap7sc7p5t_28_L_1x_220121a.lef", LEF / "asap7sc7p5t_28_SL_1x_220121a.lef", *VIEWS]
 

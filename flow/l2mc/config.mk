@@ -59,8 +59,16 @@ export PRE_IO_PLACEMENT_TCL   = $(PARTITION_FLOW_DIR)/scripts/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PARTITION_FLOW_DIR)/scripts/top_post_global_place.tcl
 export POST_RESIZE_TCL        = $(PARTITION_FLOW_DIR)/scripts/top_post_resize.tcl
 
-# chains of the top's own flops, in the order of their scan ports
-export TOP_SCAN_CHAINS        = 10:clk 11:axi_clk
+# Spares and scan chains (spares.tcl, scan_stitch.tcl). The spare clusters
+# are sized on the final cell area. The other cells grow SPARE_GROWTH times
+# from global placement, from 1915.46 to 2723.3 um2 in the last whole build
+# (2761.3 um2 routed, less 38.0 um2 of spares). Only the clusters next to
+# the status register groups (flops:clock) hold flops, and the top's own
+# flops form a chain for each clock (chain:clock).
+export LEVEL_KIND             = top
+export SPARE_GROWTH           = 1.422
+export SPARE_FLOP_GROUPS      = u_axi_regs.status_*:axi_clk u_command.*:clk
+export SCAN_CHAIN_CLOCKS      = 10:clk 11:axi_clk
 
 # ===========================================================================
 # Clock tree

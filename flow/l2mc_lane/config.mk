@@ -25,3 +25,14 @@ export TARGET_UTILIZATION     = 0.52
 # M5 strap pitch of the power grid (pdn.tcl): the first routed lane read
 # 1.0019% of static drop at the top of an SRAM channel, against 1%.
 export PDN_M5_PITCH = 2.70
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+
+# Spares and scan chains (spares.tcl, scan_stitch.tcl). The spare clusters
+# are sized on the final cell area. The other cells grow SPARE_GROWTH times
+# from global placement, from 2832.86 to 3278.7 um2 in the last whole build
+# (3322.7 um2 routed, less 44.0 um2 of spares).
+export LEVEL_KIND             = partition
+export SPARE_GROWTH           = 1.157

@@ -20,3 +20,14 @@ export PLACE_DENSITY          = 0.60
 
 # targets held by the floorplan check
 export TARGET_UTILIZATION     = 0.54
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+
+# Spares and scan chains (spares.tcl, scan_stitch.tcl). The spare clusters
+# are sized on the final cell area. The other cells grow SPARE_GROWTH times
+# from global placement, from 1052.05 to 1183.6 um2 in the last whole build
+# (1200.5 um2 routed, less 16.9 um2 of spares).
+export LEVEL_KIND             = partition
+export SPARE_GROWTH           = 1.125

@@ -2,12 +2,22 @@
 # scan_stitch.tcl : scan chains by location after global placement
 # ---------------------------------------------------------------------------
 
+# A partition with one clock splits its flops into west and east chains.
+# The top's own flops form one chain for each clock (SCAN_CHAIN_CLOCKS,
+# chain:clock); the partitions' chains pass through it in the netlist.
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set units [expr { double([$block getDbUnitsPerMicron]) }]
 
-set column_width 20.0
-set out_buffer   BUFx2_ASAP7_75t_R
+switch $::env(LEVEL_KIND) {
+  partition { set top_level 0 }
+  top       { set top_level 1 }
+  default   { error "scan_stitch: LEVEL_KIND is $::env(LEVEL_KIND)" }
+}
+
+set section    20.0
+set out_buffer BUFx2_ASAP7_75t_R
 
 # ===========================================================================
 # Clock of each scan flop
@@ -51,11 +61,6 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst [expr { [$box xMin] / $units }] [expr { [$box yMin] / $units }] $clock]
   }
 }
-
-set chain_count 0
-while { [$block findBTerm "scan_in\[$chain_count\]"] ne "NULL" } {
-  incr chain_count
-}
 set clocks [lsort -unique [lmap flop $flops { lindex $flop 3 }]]
 foreach clock $clocks {
   if { ![string match {[a-z]*} $clock] || [string match cell:* $clock] || $clock eq "none" } {
@@ -67,24 +72,42 @@ foreach clock $clocks {
 # Chains
 # ===========================================================================
 
-# One clock: the chains split the flops into west and east halves. Several
-# clocks: one chain for each clock, in the order of the scan ports.
-set groups {}
-if { [llength $clocks] == 1 } {
+# With a chain for each clock, the chains take their numbers from the
+# list. Otherwise the flops share one clock and are cut into west to east
+# groups, one for each scan input.
+set chains [dict create]
+set split_chains 0
+if { [info exists ::env(SCAN_CHAIN_CLOCKS)] && $::env(SCAN_CHAIN_CLOCKS) ne "" } {
+  foreach entry $::env(SCAN_CHAIN_CLOCKS) {
+    lassign [split $entry :] chain clock
+    dict set chains $chain [lsearch -all -inline -index 3 $flops $clock]
+  }
+  foreach clock $clocks {
+    if { [lsearch -index 1 [lmap entry $::env(SCAN_CHAIN_CLOCKS) { split $entry : }] $clock] < 0 } {
+      error "scan_stitch: [llength [lsearch -all -index 3 $flops $clock]] flops on $clock, which has no chain"
+    }
+  }
+} else {
+  set chain_count 0
+  while { [$block findBTerm "scan_in\[$chain_count\]"] ne "NULL" } {
+    incr chain_count
+  }
+  if { [llength $clocks] != 1 || $chain_count == 0 } {
+    error "scan_stitch: [llength $clocks] clocks for $chain_count chains"
+  }
+  set split_chains 1
   set sorted [lsort -real -index 1 $flops]
   set size [expr { int(ceil([llength $sorted] / double($chain_count))) }]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lappend groups [lrange $sorted [expr { $chain * $size }] [expr { ($chain + 1) * $size - 1 }]]
+    dict set chains $chain [lrange $sorted [expr { $chain * $size }] [expr { ($chain + 1) * $size - 1 }]]
   }
-} elseif { [llength $clocks] == $chain_count } {
-  foreach clock [split $::env(SCAN_CLOCK_ORDER) " "] {
-    lappend groups [lsearch -all -inline -index 3 $flops $clock]
-  }
-} else {
-  error "scan_stitch: [llength $clocks] clocks for $chain_count chains"
 }
 
-# Within its group a chain runs up and down columns, away from its scan
+# ===========================================================================
+# Order
+# ===========================================================================
+
+# In a partition a chain runs up and down columns, away from its scan
 # input; an even number of columns brings it back to the south edge.
 proc serpentine { flops width from_east } {
   set xs [lmap flop $flops { lindex $flop 1 }]
@@ -107,56 +130,92 @@ proc serpentine { flops width from_east } {
   return [lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] { lindex $item 2 }]
 }
 
+# The top's flops lie in a ring of strips round the partitions, so each
+# chain follows that ring: down the west side, along the south side and up
+# the east side, each flop taken at its nearest side. Along the ring the
+# flops are cut into sections, and within a section the chain runs in from
+# the edge and back out in turn, so that it never crosses the die.
+proc ring_order { flops section } {
+  set core [[ord::get_db_block] getCoreArea]
+  set units [expr { double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set left   [expr { [$core xMin] / $units }]
+  set bottom [expr { [$core yMin] / $units }]
+  set right  [expr { [$core xMax] / $units }]
+  set top    [expr { [$core yMax] / $units }]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set depths [list [expr { $x - $left }] [expr { $y - $bottom }] [expr { $right - $x }]]
+    set depth [tcl::mathfunc::min {*}$depths]
+    switch [lsearch $depths $depth] {
+      0 { set along [expr { $top - $y }] }
+      1 { set along [expr { $top - $bottom + $x - $left }] }
+      2 { set along [expr { $top - $bottom + $right - $left + $y - $bottom }] }
+    }
+    set column [expr { int($along / $section) }]
+    lappend keyed [list $column [expr { $column % 2 ? -$depth : $depth }] $flop]
+  }
+  return [lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] { lindex $item 2 }]
+}
+
 proc net_of { iterm } {
   set net [$iterm getNet]
   if { $net eq "NULL" } {
-    set block [ord::get_db_block]
     set inst [$iterm getInst]
-    set net [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]"]
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[[$iterm getMTerm] getName]"]
     $iterm connect $net
   }
   return $net
 }
 
-set order [open $::env(RESULTS_DIR)/scan_chains.txt w]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set group [lindex $groups $chain]
+proc port_net { name } {
+  set port [[ord::get_db_block] findBTerm $name]
+  if { $port eq "NULL" } {
+    error "scan_stitch: no port $name"
+  }
+  set net [$port getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $port connect $net
+  }
+  return $net
+}
+
+# ===========================================================================
+# Stitch
+# ===========================================================================
+
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set last_chain [lindex [dict keys $chains] end]
+dict for {chain group} $chains {
   if { [llength $group] == 0 } {
     error "scan_stitch: chain $chain is empty"
   }
-  set from_east [expr { [llength $clocks] == 1 && $chain == $chain_count - 1 && $chain > 0 }]
-  set ordered [serpentine $group $column_width $from_east]
+  if { $top_level } {
+    set ordered [ring_order $group $section]
+  } else {
+    set from_east [expr { $split_chains && $chain > 0 && $chain == $last_chain }]
+    set ordered [serpentine $group $section $from_east]
+  }
 
   # A chain must not end on a synchronizer's first stage.
-  set last [lindex $ordered end 0]
-  if { [regexp {sync.*stage1} [$last getName]] && [llength $ordered] > 1 } {
+  if { [regexp {sync.*stage1} [[lindex $ordered end 0] getName]] && [llength $ordered] > 1 } {
     set ordered [linsert [lrange $ordered 0 end-2] end [lindex $ordered end] [lindex $ordered end-1]]
   }
 
-  set input_port [$block findBTerm "scan_in\[$chain\]"]
-  set input_net [$input_port getNet]
-  if { $input_net eq "NULL" } {
-    set input_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $input_port connect $input_net
-  }
-  set previous $input_net
+  set previous [port_net "scan_in\[$chain\]"]
   set index 0
   foreach flop $ordered {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
     set previous [net_of [$inst findITerm QN]]
-    puts $order [format "%d %5d %s %s" $chain $index [lindex $flop 3] [$inst getName]]
+    puts $listing [format "%d %5d %s %s" $chain $index [lindex $flop 3] [$inst getName]]
     incr index
   }
 
   # The RTL ties the scan output low: the tie cell gives way to a buffer
   # from the chain's last flop.
-  set output_port [$block findBTerm "scan_out\[$chain\]"]
-  set output_net [$output_port getNet]
-  if { $output_net eq "NULL" } {
-    set output_net [odb::dbNet_create $block "scan_out\[$chain\]"]
-    $output_port connect $output_net
-  }
+  set output_net [port_net "scan_out\[$chain\]"]
   foreach iterm [$output_net getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver [$iterm getInst]
@@ -174,5 +233,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm Y] connect $output_net
   puts "scan_stitch: chain $chain on [lindex $ordered 0 3], [llength $ordered] flops"
 }
-close $order
+close $listing
 global_connect

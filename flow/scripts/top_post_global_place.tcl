@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
-# top_post_global_place.tcl : top spares and scan chains, regions released
+# top_post_global_place.tcl : spares and scan chains, regions released
 # ---------------------------------------------------------------------------
 
-source [file dirname [info script]]/top_spares.tcl
-source [file dirname [info script]]/top_scan.tcl
+source [file dirname [info script]]/spares.tcl
+source [file dirname [info script]]/scan_stitch.tcl
 
 # The regions have set the strips' registers level with their lanes. The
 # legalizer keeps every cell outside a group out of a region, which would
