@@ -40,7 +40,7 @@ early: place-l2mc_lane place-l2mc_update synth-l2mc
 
 # the project's own checks, each run once on a bad input
 test-checks: place-l2mc_lane
-	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py tests/test_vt_share.py tests/test_spare_cells.py
+	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py tests/test_vt_share.py tests/test_spare_cells.py tests/test_timing_match.py
 
 ci: lock test-model function flow-ci early test-checks
 
@@ -80,7 +80,7 @@ signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(SIGNOFF_PARTITIONS)) || status=1; \
 	$(MAKE) --no-print-directory signoff-l2mc || status=1; \
-	for check in flat-timing top-drop scan-flush reset-check vt-share spare-cells check-l2mc_lane check-l2mc_update check-l2mc test-layout; do \
+	for check in flat-timing timing-match-l2mc top-drop scan-flush reset-check vt-share spare-cells check-l2mc_lane check-l2mc_update check-l2mc test-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status

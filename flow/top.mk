@@ -280,7 +280,7 @@ views-top-l2mc: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(TOP_LEVEL)_$(corn
 # Routed top: reports, picture and flat timing
 # ===========================================================================
 
-.PHONY: report-routed-l2mc picture-routed-l2mc flat-timing power-sources top-drop
+.PHONY: report-routed-l2mc timing-match-l2mc picture-routed-l2mc flat-timing power-sources top-drop
 
 # Feed points of the top's drop analysis on its M9 straps, written into the
 # sign-off configuration (committed, so that a stale file shows as feed
@@ -289,19 +289,40 @@ power-sources: $(TOP_VIEWS)/$(TOP_LEVEL).def
 	python3 $(FLOW_ROOT)/scripts/power_sources.py --def $< --out $(FLOW_ROOT)/signoff/l2mc_power.toml
 
 # Timing of a stage at one corner a session, so that the generated clock's
-# latency is that corner's alone.
+# latency is that corner's alone. The final layout is timed as sign-off
+# times it: on OpenROAD's extraction of its DEF and in OpenROAD's own
+# session. The router's extraction reads 6.5% more capacitance, and its
+# timer took 7.5 ps less hold at FF through an AO32x1 than sign-off did.
 TOP_REPORT_STAGE ?= 6_final
-report-routed-l2mc: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb
+TOP_FINAL_LEFS   = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_PARTITION_LEFS)
+TOP_FINAL_SPEF   = $(TOP_DIR)/6_final_rc.spef
+top_report_final = $(filter 6_final,$(TOP_REPORT_STAGE))
+
+$(TOP_FINAL_SPEF): $(TOP_RESULTS)/6_final.def $(FLOW_SCRIPTS)/rc_extract.tcl
+	cd $(TOP_DIR) && RC_LEFS='$(TOP_FINAL_LEFS)' RC_DEF=$(TOP_RESULTS)/6_final.def RC_SPEF=$@ \
+	  RC_UNITS_LIB=$(firstword $(TOP_VIEW_LIBS_slow)) PLATFORM_DIR=$(ASAP7_DIR) RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(RC_EXE) -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/rc_extract.tcl > 6_final_rc.log 2>&1 || \
+	  { tail -5 6_final_rc.log; exit 1; }
+
+report-routed-l2mc: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb $(if $(top_report_final),$(TOP_FINAL_SPEF))
 	@for corner in slow fast; do \
 	  libs='$(TOP_VIEW_LIBS_slow)'; test $$corner = fast && libs='$(TOP_VIEW_LIBS_fast)'; \
 	  cd $(TOP_DIR) && STAGE=$(TOP_REPORT_STAGE) ODB=$(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb \
 	    SDC=$(call SDC_FUNC,$(TOP_LEVEL)) CORNER=$$corner LIBS="$$libs" PLATFORM_DIR=$(ASAP7_DIR) \
-	    SPEF=$(if $(filter 6_final,$(TOP_REPORT_STAGE)),$(TOP_RESULTS)/6_final.spef) \
+	    SPEF=$(if $(top_report_final),$(TOP_FINAL_SPEF)) \
+	    DEF=$(if $(top_report_final),$(TOP_RESULTS)/6_final.def) LEFS='$(TOP_FINAL_LEFS)' \
 	    REPORT=$(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.rpt \
-	    $(PNR_EXE) -exit $(FLOW_SCRIPTS)/top_stage_report.tcl > $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.log 2>&1 || \
+	    $(if $(top_report_final),$(RC_EXE) -no_splash -no_init,$(PNR_EXE)) -exit $(FLOW_SCRIPTS)/top_stage_report.tcl \
+	    > $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.log 2>&1 || \
 	    { tail -5 $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.log; exit 1; }; \
 	  sed -n '1,/^Worst paths/p' $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.rpt; \
 	done
+
+# The final report's figures against sign-off's run of the same layout.
+timing-match-l2mc: report-routed-l2mc
+	python3 $(FLOW_ROOT)/scripts/timing_match.py --signoff $(SIGNOFF_OUT)/$(TOP_LEVEL)/report.json \
+	  slow=$(TOP_DIR)/6_final_slow.rpt fast=$(TOP_DIR)/6_final_fast.rpt
 
 picture-routed-l2mc: $(TOP_RESULTS)/6_final.gds
 	cd $(TOP_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def \

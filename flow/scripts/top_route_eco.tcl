@@ -21,13 +21,13 @@
 # inputs 6 ps better than sign-off found it. So the trades are timed on
 # parasitics extracted in a session of OpenROAD's own (rc_extract.tcl),
 # which equalled sign-off's, and the constraints are read again on them, so
-# that the reference registers are chosen on those wires. The base margins
-# cover what else sign-off, one corner a session, reads worse at the port
-# ends than this session with both corners: 2.8 ps of setup and 1.9 ps of
-# hold on top run 24. The reference registers' offsets are added to them.
+# that the reference registers are chosen on those wires. The reference
+# registers' offsets from sign-off's are added to the base margins, which
+# cover only this timer's own optimism against sign-off's at a register
+# end: up to 0.4 ps, one corner a session, on the layout of top run 25.
 set ::eco_script_dir [file dirname [info script]]
-set ::eco_base_setup_margin 3.5
-set ::eco_base_hold_margin  2.0
+set ::eco_base_setup_margin 1.0
+set ::eco_base_hold_margin  1.0
 set ::eco_hold_cell    BUFx2_ASAP7_75t_SL
 set ::eco_hold_cost    22.0
 
@@ -51,20 +51,50 @@ proc eco_read_parasitics { tag } {
   }
 }
 
-# Sign-off takes each corner's reference register nearest that corner's
-# mean clock arrival; this session's, with both corners, stands off the mean
-# at each corner (0.8 ps early at SS and 0.8 ps late at FF on top run 24),
-# and port ends read that much worse at sign-off. The margins grow by those
-# offsets.
+# Sign-off, one corner a session, counts each clock's port delays from the
+# register nearest that corner's mean clock arrival. This session, with
+# both corners, takes one register for both, and a port end follows that
+# register's late arrival at SS (setup) and its early arrival at FF (hold),
+# not its mean. On top run 25 the session's register stood 0.7 ps early of
+# the mean at SS but, with 5.5 ps less spread from early to late, 3.4 ps
+# early of sign-off's in late arrival, and the request inputs read 3.3 ps
+# of setup and 1.2 ps of hold better than at sign-off. The margins grow by
+# exactly those arrivals.
+proc eco_clock_arrival { clock pin corner side } {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if { ![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] ||
+       ![string is double -strict $early] || ![string is double -strict $late] } {
+    error "top_route_eco: no rising $clock arrival at [get_full_name $pin]"
+  }
+  return [expr { $side eq "early" ? $early : $late }]
+}
+
+proc eco_nearest_register { sinks corner } {
+  set pins [dict get $sinks $corner]
+  set mean [::clock_arrival::mean $pins]
+  set ranked [lmap {pin time} $pins { list [expr { abs($time - $mean) }] [get_full_name $pin] $pin }]
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
 proc eco_reference_margins {} {
-  set reference [lindex [at_mean_arrival clk] end]
-  set sinks [::clock_arrival::sinks clk]
-  set early [expr { [dict get $sinks slow $reference] - [mean_clock_arrival clk slow] }]
-  set late  [expr { [dict get $sinks fast $reference] - [mean_clock_arrival clk fast] }]
-  set ::eco_setup_margin [expr { $::eco_base_setup_margin + max(0.0, -$early) }]
-  set ::eco_hold_margin  [expr { $::eco_base_hold_margin + max(0.0, $late) }]
-  puts [format "top_route_eco: reference %+.1f ps off the mean at SS, %+.1f ps at FF; margins %.1f and %.1f ps" \
-    $early $late $::eco_setup_margin $::eco_hold_margin]
+  set setup_offset 0.0
+  set hold_offset  0.0
+  foreach clock {clk axi_clk} {
+    set session [lindex [at_mean_arrival $clock] end]
+    set sinks [::clock_arrival::sinks $clock]
+    set slow [eco_nearest_register $sinks slow]
+    set fast [eco_nearest_register $sinks fast]
+    set setup [expr { [eco_clock_arrival $clock $slow slow late] - [eco_clock_arrival $clock $session slow late] }]
+    set hold  [expr { [eco_clock_arrival $clock $session fast early] - [eco_clock_arrival $clock $fast fast early] }]
+    puts [format "top_route_eco: %s reference %s, nearest the mean %s at SS and %s at FF; ports read %+.1f ps of setup and %+.1f ps of hold" \
+      $clock [get_full_name $session] [get_full_name $slow] [get_full_name $fast] $setup $hold]
+    dict set ::eco_offsets $clock [list $setup $hold]
+    set setup_offset [expr { max($setup_offset, $setup) }]
+    set hold_offset  [expr { max($hold_offset, $hold) }]
+  }
+  set ::eco_setup_margin [expr { $::eco_base_setup_margin + $setup_offset }]
+  set ::eco_hold_margin  [expr { $::eco_base_hold_margin + $hold_offset }]
+  puts [format "top_route_eco: margins %.1f ps of setup and %.1f ps of hold" $::eco_setup_margin $::eco_hold_margin]
 }
 
 proc eco_end_slack { pin check corner } {
@@ -292,3 +322,11 @@ foreach corner {slow fast} {
   puts [format "top_route_eco: %-4s setup %8.1f ps, hold %8.1f ps, %d registers changed, %d faster and %d slower cells, %d delay cells" \
     $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $::eco_flop_count $::eco_faster $::eco_slower $::eco_delay_count]
 }
+
+# request inputs as sign-off reads them, one corner a session
+set request_inputs [get_ports {req*_valid req*_data*}]
+lassign [dict get $::eco_offsets clk] setup_offset hold_offset
+set setup_path [lindex [find_timing_paths -from $request_inputs -path_delay max -corner slow] 0]
+set hold_path  [lindex [find_timing_paths -from $request_inputs -path_delay min -corner fast] 0]
+puts [format "top_route_eco: request inputs at sign-off: setup %.1f ps at SS, hold %.1f ps at FF" \
+  [expr { [get_property $setup_path slack] - $setup_offset }] [expr { [get_property $hold_path slack] - $hold_offset }]]
