@@ -253,8 +253,8 @@ M9       none                10.8 um             2.0
 ======================
 
 Every flop is a scan flop, stitched by location within each partition and
-the top, with chains that stay within one clock (doc/interface.rst, section
-8). The shift clock is 100 MHz.
+the top, with chains that stay within one clock (interface specification,
+section 8). The shift clock is 100 MHz.
 
 Spare clusters of about 2% of cell area are placed in every partition and the
 top on a grid, so that no cell is more than 25 um from one. Each cluster holds
@@ -264,6 +264,33 @@ flops. Spares are placed and fixed after global placement, stitched and
 clocked with the other flops, and made don't-touch after the clock tree is
 built. A B0 change clears don't-touch only on the spares that it uses and
 sets it again.
+
+The share is 2.0% +/- 0.2% of the level's cell area after routing. Every
+standard cell counts, spares included, except fill, tap and decap cells;
+SRAMs and partitions are not cells. Since the tree and repair add cells
+after the clusters are placed, the clusters are sized on the cell area at
+global placement times the growth that the last whole build of the level
+measured. The reach counts every placed cell and every free row place,
+because repair puts repeaters in the top's channels and beside the pins.
+
+Each cluster's gates start with those the two changes take. The counts
+below are for the planned netlist change and are the basis of the gate
+list, not a finished patch.
+
+======  ===================================  ==========================================
+Change  Logic                                Spare cells
+======  ===================================  ==========================================
+1       group-mask select gated by the       NOR2 1, INV 1, BUF 1 in each lane
+        aliased flag, driving 64 AND gates
+2       sticky bit: set on a failed insert,  SDFH 1, NAND2 2, NOR2 2, NAND3 1, NOR3 1,
+        write-one clear, synchronous reset   AOI21 1, OAI21 1, INV 2
+2       read data: OR into the status word   AO21 1, or NAND2 1 and OAI21 1
+======  ===================================  ==========================================
+
+Every lane cluster holds change 1's gates. In the top each cluster holds a
+different stretch of the gate list, starting nearest the status registers,
+so that the two or three clusters there hold change 2's flop and gates
+between them.
 
 The B0 stepping is prepared in A0. The aliased-MAC flag already reaches the
 merge stage, so change 1 only alters the mask select there. The insert result
