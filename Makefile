@@ -85,6 +85,13 @@ signoff: layout
 	done; \
 	exit $$status
 
+# The README's pictures of the final layouts (doc/images, generated here)
+.PHONY: pictures
+pictures: picture-routed-l2mc_lane picture-routed-l2mc_update picture-routed-l2mc
+	cp build/flow/l2mc_lane/routed.png doc/images/l2mc_lane_routed.png
+	cp build/flow/l2mc_update/routed.png doc/images/l2mc_update_routed.png
+	cp build/flow/l2mc/routed.png doc/images/l2mc_routed.png
+
 # SLVT share of each level's final netlist, at most 25%
 .PHONY: vt-share
 vt-share:

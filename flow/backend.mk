@@ -37,10 +37,11 @@ $(call SDC_FLOW,$(1)): $(call SDC_FUNC,$(1)) $(FLOW_ROOT)/flow/backend.mk
 	@! grep -q '^[[:space:]]*set_case_analysis.*scan_en' $$@.new
 	$(if $(FLOW_RESERVE_$(1)),@{ echo ''; echo '# flow copy: B0 reserve of 215 ps more than the clock asks'; \
 	  echo '$(FLOW_RESERVE_$(1)) ;# flow copy: B0 reserve'; } >> $$@.new)
-	@mv $$@.new $$@
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(call level_dir,$(1))/views_func.sdc: $(call SDC_FLOW,$(1))
-	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/flow copy: B0 reserve/d' $$< > $$@
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/flow copy: B0 reserve/d' $$< > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
 $(foreach level,$(FLOW_PLACED_LEVELS),$(eval $(call backend_constraints,$(level))))
@@ -83,6 +84,12 @@ cts-$(1): $(call results_dir,$(1))/4_cts.odb
 grt-$(1): $(call results_dir,$(1))/5_1_grt.odb
 route-$(1): $(call results_dir,$(1))/5_route.odb
 gds-$(1): $(call results_dir,$(1))/6_final.gds
+
+.PHONY: picture-routed-$(1)
+picture-routed-$(1): $(call results_dir,$(1))/6_final.gds
+	cd $(call level_dir,$(1)) && QT_QPA_PLATFORM=offscreen DEF=$(call results_dir,$(1))/6_final.def \
+	  PLATFORM_DIR=$(ASAP7_DIR) MACRO_LEFS='$(MACRO_LEFS)' IMAGE=$(call level_dir,$(1))/routed \
+	  $(VIEW_EXE) -exit $(FLOW_SCRIPTS)/routed_picture.tcl > routed_picture.log 2>&1
 
 endef
 

@@ -189,10 +189,11 @@ $(TOP_FLOW_SDC): $(call SDC_FUNC,$(TOP_LEVEL)) $(FLOW_ROOT)/flow/top.mk
 	   echo ''; \
 	   echo '# flow copy: B0 reserve, 215 ps more than the clocks ask of the status read path'; \
 	   echo 'set_max_delay 618 -from [get_cells {u_axi_regs.status_result* u_command.active* u_command.result*}] -to [get_cells {u_axi_regs.s_axi_rdata*}] ;# flow copy: B0 reserve'; } >> $@.new
-	@mv $@.new $@
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(TOP_VIEWS_SDC): $(call SDC_FUNC,$(TOP_LEVEL))
-	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
+	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # ===========================================================================
 # Stages after placement
@@ -327,7 +328,7 @@ timing-match-l2mc: report-routed-l2mc
 picture-routed-l2mc: $(TOP_RESULTS)/6_final.gds
 	cd $(TOP_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def \
 	  PLATFORM_DIR=$(ASAP7_DIR) MACRO_LEFS='$(TOP_PARTITION_LEFS)' IMAGE=$(TOP_DIR)/routed \
-	  $(VIEW_EXE) -exit $(FLOW_SCRIPTS)/top_picture.tcl > routed_picture.log 2>&1
+	  $(VIEW_EXE) -exit $(FLOW_SCRIPTS)/routed_picture.tcl > routed_picture.log 2>&1
 
 # Flat timing across the levels: each level's netlist and parasitics as
 # sign-off's own run of that level wrote them (its layout/final.v and

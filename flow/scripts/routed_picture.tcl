@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# top_picture.tcl : small picture of the routed top
+# routed_picture.tcl : small picture of a routed level
 # ---------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
