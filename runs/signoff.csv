@@ -18,30 +18,30 @@ l2mc,wire_length_um,280991
 l2mc_lane,bench_cycles,13546
 l2mc_lane,bench_lane_lookups_per_kcycle,991.96
 l2mc_lane,bench_latency_cycles,11
-l2mc_lane,cell_area_um2,3322.74
+l2mc_lane,cell_area_um2,3348.28
 l2mc_lane,core_area_um2,26747.9
 l2mc_lane,die_area_um2,27137.1
 l2mc_lane,excepted_endpoints,0
 l2mc_lane,exceptions,2
-l2mc_lane,hold_slack_ns,0.011433
+l2mc_lane,hold_slack_ns,0.006483
 l2mc_lane,period_ns,0.833
-l2mc_lane,power_mw,61.1424
-l2mc_lane,setup_slack_ns,0.005405
+l2mc_lane,power_mw,61.1863
+l2mc_lane,setup_slack_ns,0.014499
 l2mc_lane,synth_cells,12192
-l2mc_lane,timed_endpoints,23428
-l2mc_lane,wire_length_um,174436
+l2mc_lane,timed_endpoints,23452
+l2mc_lane,wire_length_um,171610
 l2mc_update,bench_cycles,13546
 l2mc_update,bench_lane_lookups_per_kcycle,991.96
 l2mc_update,bench_latency_cycles,11
-l2mc_update,cell_area_um2,1200.46
+l2mc_update,cell_area_um2,1215.18
 l2mc_update,core_area_um2,11401
 l2mc_update,die_area_um2,13192.3
 l2mc_update,excepted_endpoints,0
 l2mc_update,exceptions,2
-l2mc_update,hold_slack_ns,0.013308
+l2mc_update,hold_slack_ns,0.012572
 l2mc_update,period_ns,0.833
-l2mc_update,power_mw,24.1957
-l2mc_update,setup_slack_ns,0.004375
+l2mc_update,power_mw,24.2305
+l2mc_update,setup_slack_ns,0.02734
 l2mc_update,synth_cells,5781
-l2mc_update,timed_endpoints,7458
-l2mc_update,wire_length_um,111915
+l2mc_update,timed_endpoints,7474
+l2mc_update,wire_length_um,112172
