@@ -47,9 +47,9 @@ Check                  Result
 3 Notes
 =======
 
-The clone stood outside the lead's folders, so the command's ``lock`` item
-had nothing to compare and printed N/A; the project's own checkout compares
-the lock in CI (``make lock``). The first attempt of this run, on commit
+The clone stood apart from the folder of locked limits, so the command's
+``lock`` item had nothing to compare and printed N/A; CI compares the lock
+from the project's own checkout (``make lock``). The first attempt of this run, on commit
 ``2943602``, stopped at once: under ``make -j2`` the stock flow's stages ran
 side by side and wanted a file that no rule names
 (``2_1_floorplan.sdc``). The stock flow now runs one stage at a time within
