@@ -90,7 +90,7 @@ top_flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_PARTITION_SLOW_LIBS='$(TOP_PARTITION_SLOW_LIBS)' \
   TOP_PARTITION_FAST_LIBS='$(TOP_PARTITION_FAST_LIBS)' \
   TOP_PARTITION_GDS='$(TOP_PARTITION_GDS)' \
-  TOP_FLOW_SDC=$(TOP_FLOW_SDC) ECO_RC_EXE=$(RC_EXE) \
+  TOP_FLOW_SDC=$(TOP_FLOW_SDC) TOP_FUNC_SDC=$(call SDC_FUNC,$(TOP_LEVEL)) ECO_RC_EXE=$(RC_EXE) \
   SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v \
   SDC_FILE=$(TOP_RESULTS)/1_2_yosys.sdc \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -202,7 +202,8 @@ $(TOP_VIEWS_SDC): $(call SDC_FUNC,$(TOP_LEVEL))
 TOP_CTS_INPUTS   = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_pre_cts.tcl $(FLOW_SCRIPTS)/top_cts_repair.tcl \
                    $(FLOW_SCRIPTS)/top_scan_wires.tcl $(TOP_FLOW_SDC)
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/top_route_repair.tcl \
-                   $(FLOW_SCRIPTS)/top_route_eco.tcl $(FLOW_SCRIPTS)/rc_extract.tcl
+                   $(FLOW_SCRIPTS)/top_route_eco.tcl $(FLOW_SCRIPTS)/rc_extract.tcl $(FLOW_SCRIPTS)/eco_ends.tcl \
+                   $(call SDC_FUNC,$(TOP_LEVEL))
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_final_rc.tcl $(TOP_PARTITION_GDS)
 
 define top_stamp

@@ -256,8 +256,8 @@ proc eco_flops { any_size } {
   return $kept
 }
 
-proc eco_delay_cells {} {
-  set block [ord::get_db_block]
+# Hold ends still short whose setup can pay for a delay cell.
+proc eco_delay_ends {} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::eco_hold_margin \
                   -group_path_count 1000 -endpoint_path_count 1] {
@@ -266,11 +266,171 @@ proc eco_delay_cells {} {
       lappend ends [get_full_name $pin]
     }
   }
+  return $ends
+}
+
+# The same, timed as sign-off times them: hold at FF and setup at SS, one
+# corner a session in OpenROAD, on this round's extraction. The router's
+# own timer read some request ends over a picosecond apart from sign-off,
+# either way.
+proc eco_signoff_list { tag corner check slack } {
+  set base [file join $::env(OBJECTS_DIR) eco_$tag]
+  set libs [expr { $corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES) }]
+  set ::env(ENDS_LIBS)  $libs
+  set ::env(ENDS_LEFS)  [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set ::env(ENDS_DEF)   $base.trades.def
+  set ::env(ENDS_SPEF)  $base.spef
+  set ::env(ENDS_SDC)   $::env(TOP_FUNC_SDC)
+  set ::env(ENDS_CHECK) $check
+  set ::env(ENDS_SLACK) $slack
+  set ::env(ENDS_OUT)   $base.$corner.ends
+  exec $::env(ECO_RC_EXE) -no_splash -no_init -threads $::env(NUM_CORES) \
+    -exit [file join $::eco_script_dir eco_ends.tcl] > $base.$corner.log 2>@1
+  puts "top_route_eco: [exec grep {^eco_ends:} $base.$corner.log] at $corner on the $tag parasitics"
+  set ends [dict create]
+  set file [open $base.$corner.ends]
+  foreach line [split [read $file] \n] {
+    if { [llength $line] == 2 } {
+      dict set ends [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $file
+  return $ends
+}
+
+# The trades of the round swap masters of the same footprint, so the
+# round's extraction still holds for the layout after them.
+proc eco_signoff_delay_ends { tag } {
+  write_def [file join $::env(OBJECTS_DIR) eco_$tag.trades.def]
+  set short [eco_signoff_list $tag fast min $::eco_hold_margin]
+  set tight [eco_signoff_list $tag slow max [expr { $::eco_hold_cost + $::eco_setup_margin }]]
+  set ::eco_short $short
+  set ::eco_tight $tight
+  set ends {}
+  dict for {name slack} $short {
+    if { [regexp {^[^/]*/(D|SI)$} $name] && ![dict exists $tight $name] } {
+      lappend ends $name
+    }
+  }
+  return $ends
+}
+
+# Hold ends still short whose setup cannot pay for a delay cell take their
+# clock from a neighbouring leaf net that arrives earlier. The leaves near
+# the request registers stand some 14 ps apart at FF and 16 ps at SS, more
+# than such an end's setup can give, so the cell that drives D alone may
+# take the fast threshold to pay it back. A move is kept only where the
+# end's setup and hold and the register's outputs keep their margins, and
+# both clock nets are routed again.
+proc eco_pin_of { cell pin } {
+  return [get_pins [string map {[ \\[ ] \\]} $cell]/$pin]
+}
+
+proc eco_leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set sinks [lmap iterm [$net getITerms] {
+      expr { [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue] }
+    }]
+    if { [llength $sinks] > 0 } {
+      lappend leaves [list $net [lindex $sinks 0]]
+    }
+  }
+  return $leaves
+}
+
+proc eco_clock_moves { short tight } {
+  set block [ord::get_db_block]
+  set units [expr { double([$block getDbUnitsPerMicron]) }]
+  set leaves {}
+  set moved {}
+  dict for {name hold} $short {
+    if { ![regexp {^(.*)/D$} $name -> cell] || ![dict exists $tight $name] } {
+      continue
+    }
+    if { $leaves eq "" } {
+      set leaves [eco_leaf_nets]
+    }
+    set inst [$block findInst $cell]
+    set clock_pin [$inst findITerm CLK]
+    set current [$clock_pin getNet]
+    set end [eco_pin_of $cell D]
+    set out_hold [eco_through_slack [eco_pin_of $cell QN] min fast]
+    lassign [$inst getLocation] x y
+
+    # the cell that drives D alone may take a faster threshold to pay back setup
+    set driver {}
+    set driver_net [[$inst findITerm D] getNet]
+    foreach iterm [$driver_net getITerms] {
+      if { [$iterm isOutputSignal] && [llength [$driver_net getITerms]] == 2 && ![[$iterm getInst] isDoNotTouch] } {
+        set driver [$iterm getInst]
+      }
+    }
+
+    # leaves by distance, nearest first
+    set near {}
+    foreach leaf $leaves {
+      lassign $leaf net sink
+      lassign [[$sink getInst] getLocation] sx sy
+      set distance [expr { hypot($sx - $x, $sy - $y) / $units }]
+      if { $net ne $current && $distance <= 30.0 } {
+        lappend near [list $distance $net]
+      }
+    }
+    set kept 0
+    foreach entry [lsort -real -index 0 $near] {
+      set net [lindex $entry 1]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      set original {}
+      if { $driver ne "" && [eco_end_slack $end max slow] < $::eco_setup_margin &&
+           [regexp {^(.*_ASAP7_75t_)(R|L)$} [[$driver getMaster] getName] -> stem flavour] } {
+        set original [$driver getMaster]
+        set faster [[ord::get_db] findMaster ${stem}SL]
+        if { $faster ne "NULL" } {
+          $driver swapMaster $faster
+        }
+      }
+      set setup [eco_end_slack $end max slow]
+      set hold_after [eco_end_slack $end min fast]
+      set out_after [eco_through_slack [eco_pin_of $cell QN] min fast]
+      if { $setup >= $::eco_setup_margin && $hold_after >= $::eco_hold_margin &&
+           $out_after >= min($::eco_hold_margin, $out_hold) } {
+        puts [format "top_route_eco: %s clocked from %s%s: setup %.2f ps at SS, hold %.2f ps at FF" \
+          $cell [$net getName] [expr { $original ne "" ? ", its D driver faster" : "" }] $setup $hold_after]
+        foreach changed [list $current $net] {
+          if { [$changed getWire] ne "NULL" } {
+            odb::dbWire_destroy [$changed getWire]
+          }
+        }
+        lappend moved $cell
+        set kept 1
+        break
+      }
+      if { $original ne "" } {
+        $driver swapMaster $original
+      }
+      $clock_pin disconnect
+      $clock_pin connect $current
+    }
+    if { !$kept } {
+      puts [format "top_route_eco: no earlier leaf serves %s (hold %.2f ps)" $cell $hold]
+    }
+  }
+  return $moved
+}
+
+proc eco_delay_cells { ends } {
+  set block [ord::get_db_block]
   set units [expr { double([$block getDbUnitsPerMicron]) }]
   foreach name $ends {
-    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $::eco_hold_cell -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell $::eco_hold_cell -load_pins $pin \
       -location [list [expr { $x / $units }] [expr { $y / $units }]] \
       -buffer_name hold_end_$::eco_delay_count -net_name hold_end_$::eco_delay_count
     incr ::eco_delay_count
@@ -292,31 +452,49 @@ foreach port [get_ports -filter "direction == input"] {
 }
 unset_dont_touch $port_buffers
 
-# Two rounds. The first, on the extracted wires: registers of any size,
+# The first round, on the extracted wires: registers of any size,
 # threshold trades, and delay cells where those were not enough; the
-# changed cells are then placed and routed incrementally. The second, on
+# changed cells are then placed and routed incrementally. Later rounds, on
 # the wires extracted again: registers of the same footprint and threshold
-# trades, which move no wire.
+# trades, which move no wire, then delay cells at the hold ends still short
+# (their wires moved in the round before), routed incrementally again. At
+# most three rounds.
 set ::eco_faster 0
 set ::eco_slower 0
 set ::eco_flop_count 0
 set ::eco_delay_count 0
+proc eco_trades {} {
+  foreach pass {1 2} {
+    incr ::eco_faster [eco_trade max slow $::eco_setup_margin min fast $::eco_hold_margin  1]
+    incr ::eco_slower [eco_trade min fast $::eco_hold_margin  max slow $::eco_setup_margin -1]
+  }
+}
+
 eco_read_parasitics round1
 global_route -start_incremental
 incr ::eco_flop_count [eco_flops 1]
-foreach pass {1 2} {
-  incr ::eco_faster [eco_trade max slow $::eco_setup_margin min fast $::eco_hold_margin  1]
-  incr ::eco_slower [eco_trade min fast $::eco_hold_margin  max slow $::eco_setup_margin -1]
-}
-eco_delay_cells
+eco_trades
+eco_delay_cells [eco_delay_ends]
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
-eco_read_parasitics round2
-incr ::eco_flop_count [eco_flops 0]
-foreach pass {1 2} {
-  incr ::eco_faster [eco_trade max slow $::eco_setup_margin min fast $::eco_hold_margin  1]
-  incr ::eco_slower [eco_trade min fast $::eco_hold_margin  max slow $::eco_setup_margin -1]
+
+foreach round {2 3} {
+  eco_read_parasitics round$round
+  incr ::eco_flop_count [eco_flops 0]
+  eco_trades
+  set ends [lsort -unique [concat [eco_delay_ends] [eco_signoff_delay_ends round$round]]]
+  set moves [lmap {name hold} $::eco_short { expr { $name in $ends ? [continue] : [list $name $hold] } }]
+  if { $round == 3 || [llength $ends] + [llength $moves] == 0 } {
+    break
+  }
+  puts "top_route_eco: round $round, [llength $ends] hold ends take delay cells"
+  global_route -start_incremental
+  eco_delay_cells $ends
+  eco_clock_moves [concat {*}$moves] $::eco_tight
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$::all_args
 }
 foreach corner {slow fast} {
   puts [format "top_route_eco: %-4s setup %8.1f ps, hold %8.1f ps, %d registers changed, %d faster and %d slower cells, %d delay cells" \
