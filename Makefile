@@ -70,11 +70,12 @@ handoff: layout
 
 # The two partitions side by side, then the top, whose run reads theirs,
 # then the project's own checks. Each failure is counted and the target
-# fails at the end.
+# fails at the end. SIGNOFF_ARGS=--record writes the runs' figures into
+# runs/signoff.csv.
 SIGNOFF_PARTITIONS := l2mc_lane l2mc_update
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS)
 
 signoff: layout
 	@status=0; \
