@@ -238,11 +238,14 @@ analysis, each 256x128 SRAM takes 1.4 mW, each 256x64 0.9 mW and the 256x32
 The straps are given in the table below. The lane's M5 straps stand at half
 the partitions' pitch for the drop along its SRAM channels, and none of
 their vias onto an SRAM's supply stripes lies within 60 nm of its pin edge.
+The top's M5 straps stand at the same half pitch, so that the rails of its
+thin strips end within 2.7 um of a strap where a partition's halo cuts the
+strap pair next to it.
 
 =======  ==================  ==================  ===============
 Layer    Partitions          Top                 Width (um)
 =======  ==================  ==================  ===============
-M5       5.4 um (lane 2.7)   5.4 um              0.12
+M5       5.4 um (lane 2.7)   2.7 um              0.12
 M6       5.4 um              5.4 um              0.288
 M7       none                10.8 um             0.544
 M8       none                10.8 um             2.0
