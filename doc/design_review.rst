@@ -102,7 +102,8 @@ findings S1 to S3.
        of its cell area.
      - medium
      - Only the clusters next to the status registers hold flops.
-     - spare-cell report of the top (share and distance)
+     - ``make spare-cells`` on the final layouts (share, reach and the
+       clusters at the B0 sites), run 009
    * - S1
      - An IP insert names a MAC way whose location holds another group's MAC
        entry. The alias record has no key, so the rebuilt word replaces that
