@@ -185,6 +185,46 @@ cause and the fix.
      - 0
      - n/a
      - 2,761.3 cells
+   * - 009
+     - ``l2mc_lane``
+     - sign-off, PASS
+     - +14.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 18,624
+     - 3,348.3 cells
+   * - 009
+     - ``l2mc_update``
+     - sign-off, PASS
+     - +27.3
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 7,952
+     - 1,215.2 cells
+   * - 009
+     - ``l2mc`` (top run 26)
+     - sign-off, stopped (electrical)
+     - +5.1 (flow)
+     - 0
+     - +3.6 (flow)
+     - 94
+     - 0
+     - n/a
+     - n/a
+   * - 009
+     - ``l2mc`` (top run 28)
+     - sign-off, OPEN (tool)
+     - +0.7
+     - 0
+     - +1.9
+     - 87
+     - 0
+     - 20,319
+     - 2,660.9 cells
 
 2 RTL freeze
 ============
@@ -207,3 +247,4 @@ outlines stay as the specified utilization gave them at placement:
    006_first_signoff
    007_top_closure
    008_clean_signoff
+   009_closure

@@ -2,19 +2,19 @@ name,figure,value
 l2mc,bench_cycles,13546
 l2mc,bench_lane_lookups_per_kcycle,991.96
 l2mc,bench_latency_cycles,11
-l2mc,cell_area_um2,2761.29
+l2mc,cell_area_um2,2660.86
 l2mc,core_area_um2,159424
 l2mc,die_area_um2,160332
 l2mc,excepted_endpoints,8
 l2mc,exceptions,10
-l2mc,hold_slack_ns,0.000608
+l2mc,hold_slack_ns,0.001868
 l2mc,max_delays_ns,2.499
 l2mc,period_ns,0.833
-l2mc,power_mw,276.019
-l2mc,setup_slack_ns,0.001263
+l2mc,power_mw,275.734
+l2mc,setup_slack_ns,0.000737
 l2mc,synth_cells,9656
 l2mc,timed_endpoints,14220
-l2mc,wire_length_um,280991
+l2mc,wire_length_um,278892
 l2mc_lane,bench_cycles,13546
 l2mc_lane,bench_lane_lookups_per_kcycle,991.96
 l2mc_lane,bench_latency_cycles,11
