@@ -329,7 +329,7 @@ timing-match-l2mc: report-routed-l2mc
 picture-routed-l2mc: $(TOP_RESULTS)/6_final.gds
 	cd $(TOP_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def \
 	  PLATFORM_DIR=$(ASAP7_DIR) MACRO_LEFS='$(TOP_PARTITION_LEFS)' IMAGE=$(TOP_DIR)/routed \
-	  $(VIEW_EXE) -exit $(FLOW_SCRIPTS)/routed_picture.tcl > routed_picture.log 2>&1
+	  ROUTED=1 $(VIEW_EXE) -exit $(FLOW_SCRIPTS)/picture.tcl > routed_picture.log 2>&1
 
 # Flat timing across the levels: each level's netlist and parasitics as
 # sign-off's own run of that level wrote them (its layout/final.v and

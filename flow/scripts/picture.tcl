@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# picture.tcl : pictures of a placed partition
+# picture.tcl : pictures of a placed or routed level
 # ---------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -12,12 +12,18 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-# cells and macros without the grid
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(IMAGE)_cells.png
+# A routed level gets one small picture of its cells and signal wires.
+if { [info exists ::env(ROUTED)] } {
+  save_image -resolution 0.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(IMAGE).png
+} else {
+  # cells and macros without the grid
+  save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(IMAGE)_cells.png
 
-# heat maps over the same view
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)_density.png
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $::env(IMAGE)_congestion.png
+  # heat maps over the same view
+  save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)_density.png
+  save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $::env(IMAGE)_congestion.png
+}
