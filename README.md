@@ -12,51 +12,58 @@ partition, with 53 SRAMs.
 
 <img src="doc/images/l2mc_routed.png" alt="Routed top level" width="240">
 
-The routed top level, 290.5 x 551.9 um: lanes 0 to 3 and the update
-partition stacked north to south, request pins on the west edge, result pins
-on the east edge.
+The routed top level, 290.5 x 551.9 um, with lanes 0 to 3 and the update
+partition stacked north to south, request pins on the west edge and result
+pins on the east edge. The routed [lane](doc/images/l2mc_lane_routed.png)
+(255.1 x 106.4 um) and [update partition](doc/images/l2mc_update_routed.png)
+(151.7 x 86.9 um) are drawn beside it in `doc/images`; `make pictures` draws
+all three from the final layouts.
 
 ## Status
 
-The design is **not signed off**. `make signoff` rebuilds every level from
-a clean checkout to GDS, runs the sign-off command on each and then the
-project's own checks; run 008 did so on commit `fcc13dc` in 1 h 34 min. The
-update partition and the lane give SIGNOFF PASS. The top passes every check
-but the static drop, which stays open with a reason that starts with
-'tool:': the command's drop analysis draws each partition's power at one
-M1 node at its centre rather than over its M6 supply pins, and so reads
-3.3% (VDD) and 3.8% (VSS) at the lanes' centres. `make top-drop` stands in
-for it, with each partition's current spread over the vias on its pins.
-The top's figures were recorded after run 008, whose `record` item was
-open for want of them; a whole run of the top afterwards gave SIGNOFF OPEN
-with 29 checks passed and only the drop open (run 007). The open items
-stand in `signoff/pending` with their figures. The table gives the
-specification's targets against the latest measured results, each with the
-run that made it (records in `runs/`, figures of commit `fcc13dc` and later).
+The design is **not signed off**: the top's static drop stays open on the
+sign-off command's own analysis. `make signoff` rebuilds every level from a
+clean checkout to GDS, runs the sign-off command on each and then the
+project's own checks; run 010 did so on commit `0bec236` in 1 h 50 min. The lane and
+the update partition give SIGNOFF PASS. The top passes every other check
+and gives SIGNOFF OPEN with only its drop open, under rows whose reason
+starts with 'tool:'. The command's analysis draws each partition's power at
+one M1 node at its centre rather than over its M6 supply pins, and so reads
+3.3% (VDD) and 3.8% (VSS) at the lanes' centres. `make top-drop` stands in:
+it solves the top's grid from its M9 feed points down to its rails, with the
+top's cells' currents and each partition's current on the vias of its pins.
+The open items stand in `signoff/pending` with their figures. The table
+gives the specification's targets against the results of run 010 (records
+in `runs/`); the levels' own drops and timing margins are those of the
+rebuilt layouts, recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 007, bench `+test=workload` |
-| Request to resolved mask | at most 12 cycles | 11 cycles | 007, every bench run |
-| Setup at SS, lane / update / top | slack >= 0 | +5.4 / +4.4 / +1.3 ps | 007 (estimates: typical-only SRAM views) |
-| Hold at FF, lane / update / top | slack >= 0 | +11.4 / +13.3 / +0.6 ps | 007 |
-| Flat timing across the levels, SS setup / FF hold | slack >= 0 | +1.3 / +0.6 ps | `make flat-timing`, 007 |
-| B0 reserve, merge stage / status read path | at least 200 ps | 346.5 / 290.0 ps | `make flat-timing`, 007 |
-| Static IR drop, lane / update | 1% each | 0.42% / 0.40% | 007 (estimates: stated SRAM powers) |
-| Static IR drop, top, from M9 feed points every 50 um | 1% | 0.40% VDD, 0.62% VSS by `make top-drop`; sign-off's analysis open (tool) | 007 (estimates) |
-| SLVT share, lane / update / top | at most 25% | 2.4% / 6.1% / 16.2% of the final cells | `make vt-share`, 007 |
-| Utilization, lane / update | 52% / 54% | 52.7% / 54.4% at placement; 55.0% / 63.6% after repair | 002, 007 |
-| Channels between partitions | at most 12 um | 5.4 to 5.9 um | 004 |
-| Spare cells | about 2%, within 25 um | 1.56% / 1.45% / 1.86%, within 24.1 um | 002, 005 |
-| Router, DRC and LVS | clean | clean at every level (DRC on the command's sampled windows) | 007 |
-| Placed cells, all levels | about 113,000 | about 64,300 synthesized | 001 |
-| Scan chains | every chain shifts | 12 chains flushed | `make scan-flush` |
+| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 010, bench `+test=workload` |
+| Request to resolved mask | at most 12 cycles | 11 cycles | 010, every bench run |
+| Setup at SS, lane / update / top | slack >= 0 | +14.5 / +27.3 / +0.7 ps | 010 (estimates: typical-only SRAM views) |
+| Hold at FF, lane / update / top | slack >= 0 | +6.5 / +12.6 / +1.9 ps | 010 |
+| Flat timing across the levels, SS setup / FF hold | slack >= 0 | +0.7 / +1.9 ps | `make flat-timing`, 010 |
+| B0 reserve, merge stage / status read path | at least 200 ps | 319.4 / 267.8 ps | `make flat-timing`, 010 |
+| Flow's final top slack against sign-off's | within 0.5 ps | +0.74 / +1.87 ps in the flow and at sign-off, equal within 0.01 ps at each corner | `make timing-match-l2mc`, 010 |
+| Static IR drop per rail, partition + top (VDD) | 2% | lane 0.32% + top 0.40% = 0.72%; update 0.40% + 0.40% = 0.80% | 010 (estimates: stated SRAM powers) |
+| Static IR drop per rail, partition + top (VSS) | 2% | lane 0.46% + top 0.62% = 1.08%; update 0.39% + 0.62% = 1.01% | 010 (estimates) |
+| Static IR drop of each level's own grid | 1% each (the specification's share) | lane 0.46%, update 0.40% by sign-off; top 0.40% / 0.62% by `make top-drop`, sign-off's analysis open (tool) | 010 |
+| SLVT share, lane / update / top | at most 25% | 5.9% / 7.1% / 14.5% of the final cells | `make vt-share`, 010 |
+| Utilization, lane / update / top | 52% / 54% / none | 53.4% / 55.1% / not measured at placement; 55.1% / 63.7% / 78.2% after routing (the top's with its partitions) | 010 |
+| Channels between partitions | at most 12 um | 5.4 to 5.9 um | `make check-l2mc`, 010 |
+| Spare cells, lane / update / top | about 2% of cell area, within 25 um | 2.00% / 1.99% / 2.09% of the final cell area; farthest cell 23.2 / 23.4 / 24.5 um | `make spare-cells`, 010 |
+| Placed cells, lane / update / top | about 21,000 / 19,000 / 10,000 | 18,624 / 7,952 / 20,319 (12,192 / 5,781 / 9,656 synthesized) | 010 |
+| Placed cells, all levels (four lanes) | about 113,000 | 102,767 placed; 64,191 logic cells by sign-off's levels check (`all_levels_cells`) | 010 |
+| Router, DRC and LVS | clean | clean at every level (DRC on the command's sampled windows) | 010 |
+| Scan chains | every chain shifts | 12 chains flushed | `make scan-flush`, 010 |
 
-The design is about 43% smaller than planned even with the largest accepted
-`NUM_PROFILES` (24), because the update partition runs its relocation
-search one bucket read at a time; nothing was padded (run 001). Figures that
-rest on the typical-only SRAM timing views or on the SRAMs' stated powers
-are estimates.
+The design is about 9% smaller than planned in placed cells, and about 43%
+in synthesized cells, even with the largest accepted `NUM_PROFILES` (24),
+because the update partition runs its relocation search one bucket read at
+a time; nothing was padded (run 001). The placed counts hold the scan, clock
+tree, repair and spare cells. Figures that rest on the typical-only SRAM
+timing views or on the SRAMs' stated powers are estimates.
 
 ## RTL freeze
 
@@ -75,7 +82,7 @@ change needs a reason from a report, a review or a failing test.
 | `tests/` | model, bench-trace and check tests; `tests/cases/` holds their inputs |
 | `constraints/` | constraints by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and view scripts |
-| `scripts/` | own checks (floorplan, top floorplan, flat timing, chain lengths) |
+| `scripts/` | own checks (floorplan, top floorplan, flat timing, top drop, spare cells, SLVT share, chain lengths, flow against sign-off timing) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table and records of the runs |
@@ -97,8 +104,11 @@ the lane through global placement with its checks and equivalence proof,
 runs the early sign-off of every level, and runs the project's own checks,
 each also on a bad input. `make route-LEVEL` takes a level to GDS,
 `make flat-timing` times the whole hierarchy on the levels' sign-off
-netlists and parasitics, `make top-drop` solves the top's grid, `make
-vt-share` counts SLVT cells, and `make scan-flush` shifts every scan chain
-of the final netlists. `make signoff` runs all of them after the sign-off
-command on every level. `build/` may be a link to a cache
+netlists and parasitics, `make timing-match-l2mc` holds the flow's final
+top slack to sign-off's, `make top-drop` solves the top's grid from its
+feed points down to its rails, `make spare-cells` measures the spare
+clusters of the final layouts, `make vt-share` counts SLVT cells, and
+`make scan-flush` shifts every scan chain of the final netlists. `make
+signoff` runs all of them after the sign-off command on every level
+(`SIGNOFF_ARGS=--record` writes the figures into `runs/signoff.csv`). `build/` may be a link to a cache
 folder.
