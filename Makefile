@@ -7,6 +7,7 @@
 include flow/flow.mk
 -include flow/backend.mk
 -include flow/top.mk
+-include flow/eco.mk
 include tools/sim.mk
 
 PYTHON         ?= python3

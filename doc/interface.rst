@@ -478,3 +478,77 @@ chain 10 the top's ``clk`` registers and chain 11 its ``axi_clk`` registers.
 Chains are stitched by location after placement, so their order is given
 with each netlist. Scan flops have an inverting output, so a chain may invert
 its data.
+
+9 B0 stepping
+=============
+
+Revision B0 differs from A0 in the two behaviours below and nowhere else.
+The ports, the update partition, the tables, the commands and every other
+register field are those of A0. Both revisions are built from the same A0
+layouts, so B0 keeps A0's latency, throughput and reset timing.
+
+9.1 Lookup result
+-----------------
+
+In B0 an IP miss whose MAC entry hits with an alias count of 2 or more takes
+``router`` alone as its mask. The class stays 1 and the aliased bit stays set,
+so the result word tells the case apart. The source port's bit is then
+cleared as in A0. The outcomes of a lookup in both revisions are below,
+where ``group`` is the group mask of the entry that hits.
+
+==========================  =====  ==================  ==================  =======
+Case                        Class  Mask in A0          Mask in B0          Aliased
+==========================  =====  ==================  ==================  =======
+IP hit, any MAC alias count 0      ``group | router``  ``group | router``  0
+IP miss, MAC count 0        1      ``group | router``  ``group | router``  0
+IP miss, MAC count 1        1      ``group | router``  ``group | router``  0
+IP miss, MAC count 2        1      ``group | router``  ``router``          1
+IP miss, MAC count 32       1      ``group | router``  ``router``          1
+Both miss                   2      as section 4.1      as section 4.1      0
+==========================  =====  ==================  ==================  =======
+
+The alias count is the one that the MAC entry read for the lookup holds. A
+lookup that meets a table write follows section 5.5 in both revisions, with
+the mask chosen from the entry that the lookup reads.
+
+9.2 Insert failure flag
+-----------------------
+
+B0 adds one field to ``CMD_STATUS``, given below. Bits 31:9 and 3:1 still
+read 0.
+
+========  ===========  ======  =====  ============================================
+Register  Bit          Type    Reset  Meaning
+========  ===========  ======  =====  ============================================
+0x01C     [8] ``ins``  W1C     0      an IP insert has ended with result ``full``
+========  ===========  ======  =====  ============================================
+
+The flag is set at the ``axi_clk`` edge at which an IP insert's result
+``full`` is stored in ``CMD_STATUS[7:4]``. It stays set through later
+commands, whatever their results, until software clears it. A write to
+0x01C whose WSTRB[1] is set and whose WDATA[8] is 1 clears the flag. A write
+of 0 to bit 8, or a write with WSTRB[1] clear, leaves it unchanged, and
+every other bit of a write to 0x01C is ignored. Every write to 0x01C is
+answered with OKAY.
+
+A write takes effect at the ``axi_clk`` edge at which BVALID rises, one edge
+after its transfer. If an insert's result ``full`` is stored at that same
+edge, the flag stays set, so that the new failure is not lost. A read
+transferred at the same edge as the clearing write returns the value from
+before the write, as in section 6.1.
+
+The flag belongs to the register port. The effect of each reset on it is
+below.
+
+==============  ==============================================================
+Reset           Effect on ``CMD_STATUS[8]``
+==============  ==============================================================
+``axi_rst_n``   Cleared. The first read after the reset ends returns 0. An
+                insert that was running when the reset was asserted completes
+                in the update partition, and its result, ``full`` included, is
+                discarded and does not set the flag.
+``rst_n``       Unchanged. The first read after the core's clear ends returns
+                the value from before the reset. An insert cut short by the
+                core reset ends with result ``aborted``, which does not set
+                the flag.
+==============  ==============================================================
