@@ -2,7 +2,7 @@
 # l2mc_lane.toml : lane partition sign-off configuration
 # ---------------------------------------------------------------------------
 
-include = "signoff/l2mc_lane.limits.toml"
+include = ["signoff/l2mc_lane.limits.toml", "signoff/l2mc_lane_common.toml"]
 design  = "designs/l2mc_lane.json"
 
 [vars]
@@ -12,108 +12,3 @@ build = "build/flow/l2mc_lane"
 synth = "$build/synth/l2mc_lane.v"
 def   = "$build/views/l2mc_lane.def"
 gds   = "$build/views/l2mc_lane.gds"
-
-[routing]
-top_supply_layer = "M6"
-
-# ===========================================================================
-# Modes
-# ===========================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/l2mc_lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/l2mc_lane_shift.sdc"]
-
-# ===========================================================================
-# Macros
-# ===========================================================================
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram_256x64"
-
-# ===========================================================================
-# Port budgets
-# ===========================================================================
-
-# Every port is a register output or input inside the lane. The write slot
-# broadcast and the reset cross up to 250 um of the top and leave the lane
-# 225 ps.
-[[timing.port]]
-name      = ["upd_*", "rst_n"]
-modes     = ["func"]
-input_ns  = [0.0, 0.583]
-output_ns = [0.0, 0.583]
-
-# The clear flag and the counter events cross up to 250 um into one gate or
-# enable at the top, and leave the lane 308 ps.
-[[timing.port]]
-name      = ["req_cleared", "evt_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-
-# The request and result links end in the top's strips beside the lane.
-[[timing.port]]
-name      = ["req_valid", "req_data", "req_ready", "res_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.417]
-output_ns = [0.0, 0.417]
-
-# The chain ports run to the top's scan pins on the north edge, up to 440 um
-# away, whose wire takes about 185 ps of the top's 417 ps at SS: the
-# partition keeps the rest. That wire gives the farther partitions at least
-# 60 ps at FF, and the top adds hold delay for the nearer ones.
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.060, 0.600]
-output_ns = [0.0, 0.600]
-
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["shift"]
-input_ns  = [0.060, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name      = ["*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.417]
-output_ns = [0.0, 0.417]
-
-[[timing.port]]
-name      = ["*"]
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name    = ["*"]
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-# ===========================================================================
-# Scan
-# ===========================================================================
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_en", "scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after placement"
-
-# ===========================================================================
-# Structure
-# ===========================================================================
-
-[[allow]]
-what   = "unread_input"
-names  = ["req_data[28]", "req_data[29]", "req_data[30]", "req_data[31]"]
-reason = "destination bits 31:28 are not examined; every request is an IPv4 multicast group"
