@@ -27,9 +27,15 @@ lib_words=()
 for lib in "${libraries[@]}"; do
   lib_words+=(--lib "$lib")
 done
+clocks=(${EQ_CLOCKS:-clk})
+boxes=(${EQ_BLACKBOXES:-})
+box_words=()
+for box in "${boxes[@]}"; do
+  box_words+=(--blackbox "$box")
+done
 
 # scan outputs carry no function with scan_en held low
-gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" "${lib_words[@]}" "${box_words[@]}" --remove-port scan_out \
   -o "$job/in/ref.v" --findings "$job/in/ref.findings" "${sources[@]}" > "$job/ref.log" 2>&1
 python3 "$here/drop_port.py" scan_out "$netlist" "$job/in/net.v"
 cp -r "$stages" "$job/in/stages"
@@ -50,7 +56,13 @@ cp -r "$stages" "$job/in/stages"
   echo "mode: replace"
   echo "golden_x: free"
   echo "coarse_cells: true"
-  echo "clock: ['clk']"
+  printf "clock: ["
+  printf "'%s', " "${clocks[@]}" | sed 's/, $//'
+  echo "]"
+  # With two clocks, glitches and crossings are left to sign-off's checks.
+  if [ ${#clocks[@]} -gt 1 ]; then
+    echo "control_rule: off"
+  fi
   echo "constants: {scan_en: 0}"
   echo "hints: ['in/stages']"
   echo "budget_wall_s: $wall"

@@ -29,31 +29,31 @@ RC_EXE         := $(OPENROAD)
 
 SYNTH_NETLIST_OF = $(FLOW_BUILD)/$(1)/synth/$(1).v
 
+# $(1) level, $(2) its work folder, $(3) the sources (A0's, or B0's copy)
 define synthesis_rules
-$(FLOW_BUILD)/$(1)/stamps/synth.sha: FORCE | $(call LEVEL_SDC,$(1))
+$(2)/stamps/synth.sha: FORCE | $(call LEVEL_SDC,$(1))
 	@mkdir -p $$(dir $$@)
-	@{ sha256sum $(FLOW_RTL_SOURCES) $(call LEVEL_SDC,$(1)) $(TOOLS_DIR)/synth.tcl; \
+	@{ sha256sum $(3) $(call LEVEL_SDC,$(1)) $(TOOLS_DIR)/synth.tcl; \
 	   echo '$(SYNTH_LIB_FILES) $(FLOW_DONT_USE) $(FLOW_BLACKBOXES_$(1))'; } > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-$(call SYNTH_NETLIST_OF,$(1)): $(FLOW_BUILD)/$(1)/stamps/synth.sha | $(call LEVEL_SDC,$(1))
-	@mkdir -p $(FLOW_BUILD)/$(1)/synth
-	rm -rf $(FLOW_BUILD)/$(1)/synth/stages
-	cd $(FLOW_BUILD)/$(1)/synth && \
-	SYNTH_TOP='$(FLOW_TOP_$(1))' SYNTH_SOURCES='$(FLOW_RTL_SOURCES)' SYNTH_SDC='$(call LEVEL_SDC,$(1))' \
+$(2)/synth/$(1).v: $(2)/stamps/synth.sha | $(call LEVEL_SDC,$(1))
+	@mkdir -p $(2)/synth
+	rm -rf $(2)/synth/stages
+	cd $(2)/synth && \
+	SYNTH_TOP='$(FLOW_TOP_$(1))' SYNTH_SOURCES='$(3)' SYNTH_SDC='$(call LEVEL_SDC,$(1))' \
 	SYNTH_LIBS='$(SYNTH_LIB_FILES)' SYNTH_DONT_USE='$(FLOW_DONT_USE)' \
 	SYNTH_BLACKBOXES='$(FLOW_BLACKBOXES_$(1))' SYNTH_NETLIST=$$@ \
-	SYNTH_STAGES=$(FLOW_BUILD)/$(1)/synth/stages SYNTH_REPORTS=$(FLOW_BUILD)/$(1)/synth/reports \
+	SYNTH_STAGES=$(2)/synth/stages SYNTH_REPORTS=$(2)/synth/reports \
 	NUM_CORES=$(NUM_CORES) \
-	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(FLOW_BUILD)/$(1)/synth/synth.log 2>&1 || \
-	{ tail -30 $(FLOW_BUILD)/$(1)/synth/synth.log; exit 1; }
-	@grep -E "FLOW-04[0-2]|PROOF-001" $(FLOW_BUILD)/$(1)/synth/synth.log || true
-
-.PHONY: synth-$(1)
-synth-$(1): $(call SYNTH_NETLIST_OF,$(1))
+	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(2)/synth/synth.log 2>&1 || \
+	{ tail -30 $(2)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]|PROOF-001" $(2)/synth/synth.log || true
 endef
 
-$(foreach level,$(FLOW_LEVELS),$(eval $(call synthesis_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call synthesis_rules,$(level),$(FLOW_BUILD)/$(level),$(FLOW_RTL_SOURCES))))
+$(foreach level,$(FLOW_LEVELS),$(eval .PHONY: synth-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval synth-$(level): $(call SYNTH_NETLIST_OF,$(level))))
 
 # ===========================================================================
 # Equivalence of the partitions
@@ -77,6 +77,20 @@ equivalence-$(1)-placed: $(FLOW_BUILD)/$(1)/placed.v
 endef
 
 $(foreach level,$(FLOW_PLACED_LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# A B0 netlist against B0's sources: $(1) level, $(2) netlist, $(3) sources.
+# The top holds two clocks and reads its partitions as black boxes.
+define b0_equivalence_rules
+.PHONY: equivalence-b0-$(1)
+equivalence-b0-$(1): $(2) $(FLOW_BUILD)/$(1)/b0/synth/$(1).v
+	EQ_LIBS='$(EQ_LIB_FILES)' NUM_CORES=$(NUM_CORES) EQ_CLOCKS='$(EQ_CLOCKS_$(1))' \
+	  EQ_BLACKBOXES='$(FLOW_BLACKBOXES_$(1))' \
+	  $(TOOLS_DIR)/eqcheck.sh $(call EQ_DIR,$(1))/b0 $(FLOW_TOP_$(1)) $(2) \
+	  $(FLOW_BUILD)/$(1)/b0/synth/stages $(EQ_WALL_SECONDS) $(3)
+endef
+
+EQ_CLOCKS_l2mc_lane := clk
+EQ_CLOCKS_l2mc      := clk axi_clk
 
 .PHONY: FORCE
 FORCE:
