@@ -36,12 +36,21 @@
    // Read channels
    // ===========================================================================
  
-@@ -326,7 +348,7 @@
+@@ -317,6 +339,8 @@
+ 
+   // The status registers pass two multiplexer levels to the read data
+   // register, which leaves slack for a status bit added by a metal change.
++  // The insert failure flag reads 0 while the port is in reset, which drops
++  // any pending read.
+   always_comb begin
+     case (read_word[2:0])
+       REG_ID:         register_value = ID_VALUE;
+@@ -326,7 +350,7 @@
        REG_CMD_DATA0:  register_value = cmd_data0;
        REG_CMD_DATA1:  register_value = cmd_data1;
        REG_CMD:        register_value = {6'd0, cmd_index, 10'd0, cmd_control};
 -      default:        register_value = {24'd0, status_result, 3'd0, busy};
-+      default:        register_value = {23'd0, insert_failed, status_result, 3'd0, busy};
++      default:        register_value = {23'd0, insert_failed & axi_reset_n, status_result, 3'd0, busy};
      endcase
    end
  
