@@ -63,6 +63,10 @@ cp -r "$stages" "$job/in/stages"
   if [ ${#clocks[@]} -gt 1 ]; then
     echo "control_rule: off"
   fi
+  if [ -n "${EQ_RESETS:-}" ]; then
+    echo "reset: {${EQ_RESETS}}"
+    echo "reset_cycles: ${EQ_RESET_CYCLES:-8}"
+  fi
   echo "constants: {scan_en: 0}"
   echo "hints: ['in/stages']"
   echo "budget_wall_s: $wall"

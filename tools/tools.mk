@@ -84,13 +84,17 @@ define b0_equivalence_rules
 .PHONY: equivalence-b0-$(1)
 equivalence-b0-$(1): $(2) $(FLOW_BUILD)/$(1)/b0/synth/$(1).v
 	EQ_LIBS='$(EQ_LIB_FILES)' NUM_CORES=$(NUM_CORES) EQ_CLOCKS='$(EQ_CLOCKS_$(1))' \
-	  EQ_BLACKBOXES='$(FLOW_BLACKBOXES_$(1))' \
+	  EQ_BLACKBOXES='$(FLOW_BLACKBOXES_$(1))' EQ_RESETS='$(EQ_RESETS_$(1))' \
 	  $(TOOLS_DIR)/eqcheck.sh $(call EQ_DIR,$(1))/b0 $(FLOW_TOP_$(1)) $(2) \
 	  $(FLOW_BUILD)/$(1)/b0/synth/stages $(EQ_WALL_SECONDS) $(3)
 endef
 
+# The top's registers are related only from its two resets on: without
+# them the proof found no relation (exit 2), with them A0's top proved
+# equal in a minute.
 EQ_CLOCKS_l2mc_lane := clk
 EQ_CLOCKS_l2mc      := clk axi_clk
+EQ_RESETS_l2mc      := rst_n: 0, axi_rst_n: 0
 
 .PHONY: FORCE
 FORCE:
