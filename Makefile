@@ -9,6 +9,7 @@ include flow/flow.mk
 -include flow/top.mk
 -include flow/eco.mk
 include tools/sim.mk
+-include flow/layout_checks.mk
 
 PYTHON         ?= python3
 SIGNOFF        ?= signoff
@@ -96,13 +97,15 @@ pictures: picture-routed-l2mc_lane picture-routed-l2mc_update picture-routed-l2m
 
 # SLVT share of each level's final netlist, at most 25%
 .PHONY: vt-share
+VT_NETLISTS ?= $(foreach level,$(SIGNOFF_LEVELS),$(level)=build/flow/$(level)/views/$(level).v)
 vt-share:
-	$(PYTHON) scripts/vt_share.py $(foreach level,$(SIGNOFF_LEVELS),$(level)=build/flow/$(level)/views/$(level).v)
+	$(PYTHON) scripts/vt_share.py $(VT_NETLISTS)
 
 # spare clusters of each level's final layout, 2.0% +- 0.2% within 25 um
 .PHONY: spare-cells
+SPARE_DEFS ?= $(foreach level,$(SIGNOFF_LEVELS),$(level)=$(call results_dir,$(level))/6_final.def)
 spare-cells:
-	$(PYTHON) scripts/spare_cells.py $(foreach level,$(SIGNOFF_LEVELS),$(level)=$(call results_dir,$(level))/6_final.def) \
+	$(PYTHON) scripts/spare_cells.py $(SPARE_DEFS) \
 	  --lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	        $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS) $(TOP_PARTITION_LEFS)
 

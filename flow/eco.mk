@@ -201,3 +201,33 @@ eco-report-$(1): $(call b0_results_dir,$(1))/6_final.gds
 endef
 
 $(foreach level,l2mc_lane l2mc,$(eval $(call eco_report_rules,$(level))))
+
+# ===========================================================================
+# B0 own checks
+# ===========================================================================
+
+# The A0 checks, run again on B0's layouts and sign-off runs. The update
+# partition is A0's in both revisions.
+B0_RUNS := TOP_RUN=l2mc-b0 LANE_RUN=l2mc_lane-b0
+
+.PHONY: flat-timing-b0 top-drop-b0 scan-flush-b0 reset-check-b0 vt-share-b0 spare-cells-b0
+flat-timing-b0:
+	$(MAKE) --no-print-directory flat-timing $(B0_RUNS) FLAT_OUT=$(call b0_dir,l2mc)
+
+top-drop-b0:
+	$(MAKE) --no-print-directory top-drop $(B0_RUNS)
+
+scan-flush-b0:
+	$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_BUILD=$(B0_DIR)/scan_flush \
+	  SCAN_FLUSH_LANE=$(call b0_views_dir,l2mc_lane)/l2mc_lane.v SCAN_FLUSH_TOP=$(call b0_results_dir,l2mc)/6_final.v
+
+reset-check-b0: $(B0_SRC)/applied
+	$(MAKE) --no-print-directory reset-check RESET_CHECK_RTL=$(B0_SRC)/rtl RESET_CHECK_BUILD=$(B0_DIR)/reset_check
+
+vt-share-b0:
+	$(MAKE) --no-print-directory vt-share VT_NETLISTS='l2mc_lane=$(call b0_views_dir,l2mc_lane)/l2mc_lane.v \
+	  l2mc_update=$(FLOW_BUILD)/l2mc_update/views/l2mc_update.v l2mc=$(call b0_views_dir,l2mc)/l2mc.v'
+
+spare-cells-b0:
+	$(MAKE) --no-print-directory spare-cells SPARE_DEFS='l2mc_lane=$(call b0_results_dir,l2mc_lane)/6_final.def \
+	  l2mc_update=$(call results_dir,l2mc_update)/6_final.def l2mc=$(call b0_results_dir,l2mc)/6_final.def'

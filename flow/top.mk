@@ -339,10 +339,14 @@ picture-routed-l2mc: $(TOP_RESULTS)/6_final.gds
 STA_EXE      ?= sta
 FLAT_OUT     ?= $(TOP_DIR)
 SIGNOFF_OUT  ?= $(FLOW_ROOT)/build/signoff
-FLAT_NETLISTS = $(SIGNOFF_OUT)/$(TOP_LEVEL)/layout/final.v $(foreach level,$(TOP_PARTITIONS),$(SIGNOFF_OUT)/$(level)/layout/final.v)
-flat_spefs    = u_lane0=$(SIGNOFF_OUT)/l2mc_lane/parasitics/$(1).spef u_lane1=$(SIGNOFF_OUT)/l2mc_lane/parasitics/$(1).spef \
-                u_lane2=$(SIGNOFF_OUT)/l2mc_lane/parasitics/$(1).spef u_lane3=$(SIGNOFF_OUT)/l2mc_lane/parasitics/$(1).spef \
-                u_update=$(SIGNOFF_OUT)/l2mc_update/parasitics/$(1).spef
+# The runs' names: B0 sets the top's and the lane's (eco.mk).
+TOP_RUN      ?= $(TOP_LEVEL)
+LANE_RUN     ?= l2mc_lane
+UPDATE_RUN   ?= l2mc_update
+FLAT_NETLISTS = $(foreach run,$(TOP_RUN) $(LANE_RUN) $(UPDATE_RUN),$(SIGNOFF_OUT)/$(run)/layout/final.v)
+flat_spefs    = u_lane0=$(SIGNOFF_OUT)/$(LANE_RUN)/parasitics/$(1).spef u_lane1=$(SIGNOFF_OUT)/$(LANE_RUN)/parasitics/$(1).spef \
+                u_lane2=$(SIGNOFF_OUT)/$(LANE_RUN)/parasitics/$(1).spef u_lane3=$(SIGNOFF_OUT)/$(LANE_RUN)/parasitics/$(1).spef \
+                u_update=$(SIGNOFF_OUT)/$(UPDATE_RUN)/parasitics/$(1).spef
 # set on the command line, FLAT_SPEFS serves both corners (the check's tests)
 FLAT_SPEFS   ?=
 flat-timing:
@@ -350,7 +354,7 @@ flat-timing:
 	  libs='$(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS)'; spef=SS; spefs='$(or $(FLAT_SPEFS),$(call flat_spefs,SS))'; \
 	  test $$corner = fast && { libs='$(call cell_libs,RVT LVT SLVT,FF) $(MACRO_LIBS)'; spef=FF; spefs='$(or $(FLAT_SPEFS),$(call flat_spefs,FF))'; }; \
 	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP=$(TOP_LEVEL) FLAT_NETLISTS='$(FLAT_NETLISTS)' \
-	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(TOP_LEVEL)/parasitics/$$spef.spef FLAT_SPEFS="$$spefs" \
+	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(TOP_RUN)/parasitics/$$spef.spef FLAT_SPEFS="$$spefs" \
 	    FLAT_SDC=$(call SDC_FUNC,$(TOP_LEVEL)) FLAT_REPORT=$(FLAT_OUT)/flat_timing_$$corner.rpt \
 	    $(STA_EXE) -no_splash -exit $(FLOW_ROOT)/scripts/flat_timing.tcl > $(FLAT_OUT)/flat_timing_$$corner.log 2>&1 || failed=1; \
 	  grep "^flat_timing:" $(FLAT_OUT)/flat_timing_$$corner.log || tail -5 $(FLAT_OUT)/flat_timing_$$corner.log; \
@@ -367,9 +371,9 @@ TOP_DROP_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7
                 $(TOP_PARTITION_LEFS)
 top-drop:
 	@failed=0; for net in VDD VSS; do \
-	  python3 $(FLOW_ROOT)/scripts/top_drop.py --def $(SIGNOFF_OUT)/$(TOP_LEVEL)/layout/final.def \
+	  python3 $(FLOW_ROOT)/scripts/top_drop.py --def $(SIGNOFF_OUT)/$(TOP_RUN)/layout/final.def \
 	    --lef $(TOP_DROP_LEFS) --rc $(ASAP7_DIR)/setRC.tcl \
-	    --power $(SIGNOFF_OUT)/$(TOP_LEVEL)/power/instances.tsv \
-	    --blocks $(foreach level,$(TOP_PARTITIONS),$(SIGNOFF_OUT)/$(level)/report.json) \
+	    --power $(SIGNOFF_OUT)/$(TOP_RUN)/power/instances.tsv \
+	    --blocks $(foreach run,$(LANE_RUN) $(UPDATE_RUN),$(SIGNOFF_OUT)/$(run)/report.json) \
 	    --sources $(FLOW_ROOT)/signoff/l2mc_power.toml --net $$net || failed=1; \
 	done; exit $$failed

@@ -494,7 +494,7 @@ def main():
     for report in args.blocks:
         with open(report) as handle:
             data = json.load(handle)
-        block_watts[data["name"]] = data["figures"]["power_mw"] / 1000.0
+        block_watts[data["top"]] = data["figures"]["power_mw"] / 1000.0
     with open(args.sources, "rb") as handle:
         sources = tomllib.load(handle)["power"]["sources"][args.net]
 

@@ -156,7 +156,7 @@ def test_feed_point_off_the_straps_fails(built, tmp_path):
 
 def test_partition_without_power_fails(built, tmp_path):
     report = json.loads(INPUTS["update"].read_text())
-    report["name"] = "not_placed"
+    report["top"] = "not_placed"
     bad = tmp_path / "report.json"
     bad.write_text(json.dumps(report))
     result = drop(blocks=[INPUTS["lane"], bad])
