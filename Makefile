@@ -57,9 +57,12 @@ HANDOFF        ?= build/handoff
 
 # The top reads the partitions' routed views, which its rules find when make
 # starts, so the partitions are built in a make call of their own first.
+# B0's layouts are ECOs on A0's routed databases: the B0 lane after A0's
+# partitions, and the B0 top, which reads the B0 lane's views, last.
 layout:
 	$(MAKE) views-l2mc_lane views-l2mc_update
-	$(MAKE) views-top-l2mc
+	$(MAKE) views-top-l2mc b0-sources synth-b0-l2mc_lane synth-b0-l2mc views-b0-l2mc_lane
+	$(MAKE) views-b0-l2mc
 
 handoff: layout
 	@for level in l2mc_lane l2mc_update; do \
@@ -70,20 +73,27 @@ handoff: layout
 	  cp constraints/l2mc_func.sdc constraints/l2mc_shift.sdc $(HANDOFF)/l2mc/
 	@ls $(HANDOFF)/*
 
-# The two partitions side by side, then the top, whose run reads theirs,
-# then the project's own checks. Each failure is counted and the target
-# fails at the end. SIGNOFF_ARGS=--record writes the runs' figures into
-# runs/signoff.csv.
-SIGNOFF_PARTITIONS := l2mc_lane l2mc_update
-.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
-$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+# The partitions side by side (the B0 lane with A0's), then both tops,
+# whose runs read theirs, then the project's own checks on both revisions.
+# Each failure is counted and the target fails at the end.
+# SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
+SIGNOFF_PARTITIONS := l2mc_lane l2mc_update l2mc_lane_b0
+SIGNOFF_TOPS       := l2mc l2mc_b0
+SIGNOFF_CONFIGS    := $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)
+OWN_CHECKS_A0      := flat-timing timing-match-l2mc top-drop scan-flush reset-check vt-share spare-cells \
+                      check-l2mc_lane check-l2mc_update check-l2mc placement-checks test-layout
+OWN_CHECKS_B0      := equivalence-b0-l2mc_lane equivalence-b0-l2mc eco-report-l2mc_lane eco-report-l2mc \
+                      flat-timing-b0 top-drop-b0 scan-flush-b0 reset-check-b0 vt-share-b0 spare-cells-b0 \
+                      placement-checks-b0 layer-compare test-layout-checks
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS)
 
 signoff: layout
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(SIGNOFF_PARTITIONS)) || status=1; \
-	$(MAKE) --no-print-directory signoff-l2mc || status=1; \
-	for check in flat-timing timing-match-l2mc top-drop scan-flush reset-check vt-share spare-cells check-l2mc_lane check-l2mc_update check-l2mc test-layout; do \
+	$(MAKE) --no-print-directory -k -j3 $(addprefix signoff-,$(SIGNOFF_PARTITIONS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(SIGNOFF_TOPS)) || status=1; \
+	for check in $(OWN_CHECKS_A0) $(OWN_CHECKS_B0); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
