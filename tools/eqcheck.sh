@@ -38,7 +38,15 @@ done
 gatesyn ref --top "$top" "${lib_words[@]}" "${box_words[@]}" --remove-port scan_out \
   -o "$job/in/ref.v" --findings "$job/in/ref.findings" "${sources[@]}" > "$job/ref.log" 2>&1
 python3 "$here/drop_port.py" scan_out "$netlist" "$job/in/net.v"
-cp -r "$stages" "$job/in/stages"
+# several hint folders, separated by colons
+hint_list=""
+index=0
+IFS=: read -ra stage_dirs <<< "$stages"
+for dir in "${stage_dirs[@]}"; do
+  cp -r "$dir" "$job/in/stages$index"
+  hint_list="$hint_list'in/stages$index', "
+  index=$((index + 1))
+done
 
 # ===========================================================================
 # Job
@@ -68,7 +76,7 @@ cp -r "$stages" "$job/in/stages"
     echo "reset_cycles: ${EQ_RESET_CYCLES:-8}"
   fi
   echo "constants: {scan_en: 0}"
-  echo "hints: ['in/stages']"
+  echo "hints: [${hint_list%, }]"
   echo "budget_wall_s: $wall"
   echo "threads: ${NUM_CORES:-4}"
   echo "report_json: 'report.json'"

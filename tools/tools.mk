@@ -86,9 +86,12 @@ equivalence-b0-$(1): $(2) $(FLOW_BUILD)/$(1)/b0/synth/$(1).v
 	EQ_LIBS='$(EQ_LIB_FILES)' NUM_CORES=$(NUM_CORES) EQ_CLOCKS='$(EQ_CLOCKS_$(1))' \
 	  EQ_BLACKBOXES='$(FLOW_BLACKBOXES_$(1))' EQ_RESETS='$(EQ_RESETS_$(1))' \
 	  $(TOOLS_DIR)/eqcheck.sh $(call EQ_DIR,$(1))/b0 $(FLOW_TOP_$(1)) $(2) \
-	  $(FLOW_BUILD)/$(1)/b0/synth/stages $(EQ_WALL_SECONDS) $(3)
+	  $(FLOW_BUILD)/$(1)/b0/synth/stages:$(FLOW_BUILD)/$(1)/synth/stages $(EQ_WALL_SECONDS) $(3)
 endef
 
+# A B0 netlist is its A0 netlist with the ECO, so A0's synthesis stages
+# guide the proof beside B0's: with B0's alone the top's proof used up its
+# budget with no relation found (exit 2), with both it proved B0 equal.
 # The top's registers are related only from its two resets on: without
 # them the proof found no relation (exit 2), with them A0's top proved
 # equal in a minute.
