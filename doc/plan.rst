@@ -301,3 +301,34 @@ already reaches the top's command status register, so change 2 adds one
 sticky bit, its clear and one read-data OR from spares. Each spare gate can
 cost 90 to 140 ps at SS with 25 um of wire each way, so the merge stage and
 the status read path keep at least 200 ps of setup slack in A0.
+
+9.1 B0 as built
+---------------
+
+Both changes were made by one script each on the routed A0 database of its
+level (``flow/scripts/eco_lane.tcl`` and ``flow/scripts/eco_top.tcl``). Each
+script finds the change site by query, takes the nearest free spare of each
+kind, moves its inputs off the tie cells, reconnects the changed loads and
+reroutes only the touched nets. No cell is added, removed, moved or resized.
+
+Change 1 needed two gates, fewer than planned, because the group-mask
+select reaches the 64 mask gates through one buffer, whose input alone is
+reconnected. The group select becomes ``use_group & ~merge_aliased`` through an INV on the
+``use_group`` flop's QN and a NAND2 with the ``merge_aliased`` flop's QN.
+
+Change 2 needed 26 gates. No net of the A0 top carries the decoded
+``CMD_STATUS`` write address, so the clear decodes the write address, strobe
+and data bit in 13 gates. Three AOI21 and three OAI21 spares stand in for
+NOR2 and NAND2 gates where those kinds had run out near the site. The flag's
+read is gated by the register port's reset, because the spare flop has no
+reset pin and is cleared synchronously.
+
+The cells used are listed below by kind.
+
+======  =====================================================  ==========
+Change  Spare cells used                                       Gates
+======  =====================================================  ==========
+1       INV 1, NAND2 1 in each lane                            2
+2       SDFH 1, NOR3 1, NAND3 1, AOI21 5, OAI21 3, NAND2 5,    26
+        NOR2 7, INV 3
+======  =====================================================  ==========
