@@ -255,6 +255,46 @@ cause and the fix.
      - 0
      - 20,319
      - 2,660.9 cells
+   * - 011
+     - ``l2mc_lane``
+     - sign-off, PASS (clean clone, A0)
+     - +14.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 18,624
+     - 3,348.3 cells
+   * - 011
+     - ``l2mc_update``
+     - sign-off, PASS (clean clone)
+     - +27.3
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 7,952
+     - 1,215.2 cells
+   * - 011
+     - ``l2mc``
+     - sign-off, OPEN (tool), clean clone, A0
+     - +0.7
+     - 0
+     - +1.9
+     - 87
+     - 0
+     - 20,319
+     - 2,660.9 cells
+   * - 011
+     - ``l2mc_lane``
+     - B0 ECO, sign-off FAIL on A0's bench
+     - +13.5
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 18,624
+     - 3,348.3 cells
 
 2 RTL freeze
 ============
@@ -279,3 +319,4 @@ outlines stay as the specified utilization gave them at placement:
    008_clean_signoff
    009_closure
    010_clean_signoff
+   011_b0_eco

@@ -37,6 +37,20 @@ gives the specification's targets against the results of run 010 (records
 in `runs/`); the levels' own drops and timing margins are those of the
 rebuilt layouts, recorded in `runs/signoff.csv`.
 
+B0, the stepping with the two late changes (interface specification,
+section 9), is made by metal-only ECO scripts on the routed A0 databases of
+the lane and the top (`flow/scripts/eco_lane.tcl`, `flow/scripts/eco_top.tcl`,
+2 and 26 spare cells). It is **not signed off** and release 1.0 is not yet
+made. Run 011 (a clean clone of commit `f9cb5fa`) rebuilt A0 with the same
+figures as run 010 and built B0: the B0 lane and top netlists are proved
+equal to the patched RTL (the top's proof with the rule of commit `6930e8f`,
+run outside make), the layers below M1 are unchanged at both levels, and the
+placement checks pass on both revisions. The lane's B0 sign-off run passed
+its frozen, equivalence and timing checks and failed on the bench, since
+B0's bench landed after that run; the B0 top's sign-off, `make handoff` for
+both revisions and the B0 integration notes are still open (`runs/011_b0_eco.rst`).
+`make signoff` now builds and signs off A0 and B0 together.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 010, bench `+test=workload` |
