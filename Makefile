@@ -10,6 +10,7 @@ include flow/flow.mk
 -include flow/eco.mk
 include tools/sim.mk
 -include flow/layout_checks.mk
+-include flow/handoff.mk
 
 PYTHON         ?= python3
 SIGNOFF        ?= signoff
@@ -53,7 +54,6 @@ ci: lock test-model function flow-ci early test-checks
 .PHONY: layout handoff signoff test-layout
 
 SIGNOFF_LEVELS := l2mc_lane l2mc_update l2mc
-HANDOFF        ?= build/handoff
 
 # The top reads the partitions' routed views, which its rules find when make
 # starts, so the partitions are built in a make call of their own first.
@@ -64,14 +64,10 @@ layout:
 	$(MAKE) views-top-l2mc b0-sources synth-b0-l2mc_lane synth-b0-l2mc views-b0-l2mc_lane
 	$(MAKE) views-b0-l2mc
 
+# The copy runs after the layout in a make call of its own, and names no
+# view as a prerequisite, so it starts no layout stage (flow/handoff.mk).
 handoff: layout
-	@for level in l2mc_lane l2mc_update; do \
-	  mkdir -p $(HANDOFF)/$$level && cp build/flow/$$level/views/* $(HANDOFF)/$$level/ && \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
-	done
-	@mkdir -p $(HANDOFF)/l2mc && cp build/flow/l2mc/views/l2mc* $(HANDOFF)/l2mc/ && \
-	  cp constraints/l2mc_func.sdc constraints/l2mc_shift.sdc $(HANDOFF)/l2mc/
-	@ls $(HANDOFF)/*
+	$(MAKE) --no-print-directory handoff-copy
 
 # The partitions side by side (the B0 lane with A0's), then both tops,
 # whose runs read theirs, then the project's own checks on both revisions.
