@@ -12,17 +12,20 @@
          case (vlan_byte[2:0])
 --- a/tb/l2mc_tb.sv
 +++ b/tb/l2mc_tb.sv
-@@ -161,6 +161,9 @@
+@@ -161,6 +161,12 @@
    int       version      = 0;
    bit [3:0] pending_code = '0;
  
 +  // CMD_STATUS[8], set by a refused insert
 +  bit       insert_failed = 1'b0;
 +
++  // A core reset takes a version of its own, so the command is remembered.
++  int       command_version = 0;
++
    // core state seen at the pins
    bit     core_up       = 1'b0;
    longint release_cycle = 0;
-@@ -228,6 +231,9 @@
+@@ -228,6 +234,9 @@
    int clean_results = 0;
    int max_pending   = 0;
  
@@ -32,7 +35,7 @@
    bit [39:0] pool         [$];
    int        pool_percent = 0;
    bit [11:0] miss_vlans   [$];
-@@ -375,6 +381,7 @@
+@@ -375,6 +384,7 @@
      end
  
      results[lane]++;
@@ -40,7 +43,7 @@
      ip_hits[lane]        += result[65:64] == CLASS_IP;
      mac_hits[lane]       += result[65:64] == CLASS_MAC;
      ecc_seen[lane]       += result[67];
-@@ -661,6 +668,7 @@
+@@ -661,6 +671,7 @@
    bit [3:0]  job_strobe;
    bit [31:0] job_read_data;
    bit [1:0]  job_response;
@@ -48,7 +51,7 @@
    int        jobs_asked    = 0;
    int        jobs_done     = 0;
  
-@@ -674,6 +682,7 @@
+@@ -674,6 +685,7 @@
        end else begin
          axi_read_direct(job_address, job_read_data, job_response, taken);
        end
@@ -56,7 +59,7 @@
        jobs_done++;
      end
    end
-@@ -709,6 +718,14 @@
+@@ -709,6 +721,14 @@
          end
        end
      end
@@ -71,7 +74,7 @@
    endtask
  
    task automatic read_reg(input bit [11:0] address, output bit [31:0] data);
-@@ -721,6 +738,9 @@
+@@ -721,6 +741,9 @@
      bit [31:0] data;
      read_reg(address, data);
      expect_equal($sformatf("register %h", address), data & care, wanted & care);
@@ -81,12 +84,20 @@
    endtask
  
    // ===========================================================================
-@@ -748,14 +768,24 @@
+@@ -738,6 +761,7 @@
+     end
+     cmd_active   = 1'b1;
+     version++;
++    command_version = version;
+     pending_code = tables.command(op, way, mac_update, index, data0, data1);
+     if (trace) begin
+       $display("TRACE cmd version=%0d op=%0d way=%0d update=%0d index=%h data0=%h data1=%h inject=%h",
+@@ -748,14 +772,24 @@
      expect_equal("CMD write response", response, OKAY);
    endtask
  
 -  task automatic issue_finish(int wanted = -1);
-+  // failed: the flag expected after the command, where a clear met its end
++  // failed gives the flag expected afterwards where a clear met the command's end.
 +  task automatic issue_finish(int wanted = -1, int failed = -1);
      bit [31:0] status;
 +    bit [3:0]  code;
@@ -95,21 +106,29 @@
      end while (status[0]);
 -    expect_equal($sformatf("result of command %0d", version), status[7:4], wanted >= 0 ? wanted : pending_code);
 +    code = wanted >= 0 ? 4'(wanted) : pending_code;
-+    expect_equal($sformatf("result of command %0d", version), status[7:4], code);
++    expect_equal($sformatf("result of command %0d", command_version), status[7:4], code);
 +    if (failed >= 0) begin
 +      insert_failed = failed[0];
 +    end else if (code == RESULT_FULL) begin
 +      insert_failed = 1'b1;
 +    end
-+    expect_equal($sformatf("insert failure flag after command %0d", version), status[8], insert_failed);
++    expect_equal($sformatf("insert failure flag after command %0d", command_version), status[8], insert_failed);
 +    expect_equal("unused bits of CMD_STATUS", status & 32'hFFFF_FE0E, 0);
      if (trace) begin
 -      $display("TRACE status version=%0d result=%0d", version, status[7:4]);
-+      $display("TRACE status version=%0d result=%0d value=%h", version, status[7:4], status);
++      $display("TRACE status version=%0d result=%0d value=%h", command_version, status[7:4], status);
      end
      cmd_active = 1'b0;
      window_end = cycle + WINDOW;
-@@ -2067,6 +2097,7 @@
+@@ -1158,6 +1192,7 @@
+     end
+     cmd_active   = 1'b1;
+     version++;
++    command_version = version;
+     pending_code = tables.command(OP_MASK_WRITE, 1'b0, 1'b0, 10'h342, 32'h1, 32'h8000_0000);
+     if (trace) begin
+       $display("TRACE cmd version=%0d op=%0d way=0 update=0 index=342 data0=00000001 data1=80000000 inject=%h",
+@@ -2067,6 +2102,7 @@
      axi_tick();
      axi_rst_n     = 1'b0;
      tables.inject = '0;
@@ -117,7 +136,7 @@
      if (trace) begin
        $display("TRACE axi_reset");
      end
-@@ -2092,7 +2123,7 @@
+@@ -2092,7 +2128,7 @@
        fail($sformatf("read and write taken %0d and %0d axi_clk edges after the register port reset", axi_edges,
                       int'(write_taken - accepted + 1) / 2));
      end
@@ -126,7 +145,7 @@
      expect_equal("CMD_STATUS read response after the register port reset", response, OKAY);
      expect_equal("write response after the register port reset", write_response, OKAY);
      expect_equal("lane refusals during the register port reset", lone_drops - start_drops, 0);
-@@ -2161,6 +2192,307 @@
+@@ -2161,6 +2197,310 @@
    endtask
  
    // ===========================================================================
@@ -172,8 +191,10 @@
 +    expect_equal($sformatf("write response of %h", address), response, OKAY);
 +  endtask
 +
++  // insert into a full neighbourhood, left running
 +  task automatic insert_refused(bit [39:0] key);
-+    issue_start(OP_IP_INSERT, 1'b0, 1'b0, 10'd0, {4'($urandom), key[27:0]}, {6'($urandom), 10'h2A0, 4'($urandom), key[39:28]});
++    issue_start(OP_IP_INSERT, 1'b0, 1'b0, 10'd0, {4'($urandom), key[27:0]},
++                {6'($urandom), 10'h2A0, 4'($urandom), key[39:28]});
 +  endtask
 +
 +  // register port reset, with a read of CMD_STATUS waiting through it
@@ -215,11 +236,12 @@
 +      write_at(REG_CMD_STATUS, 32'h0000_0100, 4'b0010, effect - 2);
 +      read_at(REG_CMD_STATUS, seen + read_lag, value);
 +    join
++    // A clear at the edge of the result is replayed before it, with the same outcome.
 +    if (trace) begin
 +      if (shift > 0) begin
-+        $display("TRACE done version=%0d", version);
++        $display("TRACE done version=%0d", command_version);
 +      end
-+      $display("TRACE status_write data=00000100 strobe=2%s", shift == 0 ? $sformatf(" with=%0d", version) : "");
++      $display("TRACE status_write data=00000100 strobe=2");
 +    end
 +    if (shift < 0) begin
 +      expect_equal("CMD_STATUS with the clear one edge before the result", value & 32'h1F1, 32'h0B1);
@@ -434,7 +456,7 @@
    // Run selection
    // ===========================================================================
  
-@@ -2251,6 +2583,7 @@
+@@ -2251,6 +2591,7 @@
        "duplicates":   begin watchdog_limit = 30000;  run_duplicates();   end
        "resets":       begin watchdog_limit = 40000;  check_port_timing = 1'b0;  run_resets();  end
        "slots":        begin watchdog_limit = 30000;  run_slots();        end
