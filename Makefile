@@ -45,7 +45,7 @@ early: place-l2mc_lane place-l2mc_update synth-l2mc
 test-checks: place-l2mc_lane
 	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py tests/test_vt_share.py tests/test_spare_cells.py tests/test_timing_match.py
 
-ci: lock test-model function flow-ci early test-checks
+ci: lock test-model test-model-b0 function flow-ci early test-checks
 
 # ===========================================================================
 # Layout, hand-off and sign-off

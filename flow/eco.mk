@@ -16,7 +16,8 @@ B0_SRC_REL     := build/b0/src
 B0_PATCHES      = $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
 B0_COPIED       = $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/tb/*.sv \
                   $(FLOW_ROOT)/tb/models/*.sv $(FLOW_ROOT)/model/*.py $(FLOW_ROOT)/tests/*.py \
-                  $(FLOW_ROOT)/tests/cases/* $(FLOW_ROOT)/designs/*.json)) design.json
+                  $(FLOW_ROOT)/tests/cases/* $(FLOW_ROOT)/designs/*.json $(FLOW_ROOT)/scripts/gen_tables_pkg.py \
+                  $(FLOW_ROOT)/doc/interface.rst)) design.json
 B0_RTL_SOURCES  = $(patsubst $(FLOW_ROOT)/%,$(B0_SRC)/%,$(FLOW_RTL_SOURCES))
 
 $(B0_DIR)/stamps/src.sha: FORCE
@@ -44,6 +45,12 @@ $(B0_DIR)/l2mc_lane.json: $(B0_SRC)/applied $(FLOW_ROOT)/scripts/b0_design.py
 
 .PHONY: b0-sources
 b0-sources: $(B0_DIR)/design.json $(B0_DIR)/l2mc_lane.json
+
+# B0's reference model, and B0's bench checked against it, in the patched
+# copy (the model reads the table generator and the interface document).
+.PHONY: test-model-b0
+test-model-b0: $(B0_SRC)/applied
+	cd $(B0_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_bench_trace.py
 
 # ===========================================================================
 # B0 synthesis and equivalence

@@ -113,7 +113,8 @@ Verilator and Python 3 with pytest and numpy. The test command, which CI runs th
     make ci
 
 It compares the locked limits, runs the reference model tests and the bench
-against the model, runs the bench, its coverage and its mutants through `signoff`, takes
+against the model, the same for B0 on the patched copy (`make test-model-b0`),
+runs the bench, its coverage and its mutants through `signoff`, takes
 the lane through global placement with its checks and equivalence proof,
 runs the early sign-off of every level, and runs the project's own checks,
 each also on a bad input. `make route-LEVEL` takes a level to GDS,
