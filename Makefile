@@ -43,7 +43,8 @@ early: place-l2mc_lane place-l2mc_update synth-l2mc
 
 # the project's own checks, each run once on a bad input
 test-checks: place-l2mc_lane
-	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py tests/test_vt_share.py tests/test_spare_cells.py tests/test_timing_match.py
+	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py tests/test_vt_share.py tests/test_spare_cells.py tests/test_timing_match.py \
+	  tests/test_handoff_summary.py
 
 ci: lock test-model test-model-b0 function flow-ci early test-checks
 
