@@ -218,8 +218,10 @@ $(foreach level,l2mc_lane l2mc,$(eval $(call eco_report_rules,$(level))))
 B0_RUNS := TOP_RUN=l2mc-b0 LANE_RUN=l2mc_lane-b0
 
 .PHONY: flat-timing-b0 top-drop-b0 scan-flush-b0 reset-check-b0 vt-share-b0 spare-cells-b0
+# B0's changes spend the setup reserve that A0 kept for them: on B0 the
+# changed paths are reported and need only non-negative slack.
 flat-timing-b0:
-	$(MAKE) --no-print-directory flat-timing $(B0_RUNS) FLAT_OUT=$(call b0_dir,l2mc)
+	$(MAKE) --no-print-directory flat-timing $(B0_RUNS) FLAT_OUT=$(call b0_dir,l2mc) FLAT_RESERVE=0
 
 top-drop-b0:
 	$(MAKE) --no-print-directory top-drop $(B0_RUNS)

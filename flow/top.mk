@@ -349,13 +349,15 @@ flat_spefs    = u_lane0=$(SIGNOFF_OUT)/$(LANE_RUN)/parasitics/$(1).spef u_lane1=
                 u_update=$(SIGNOFF_OUT)/$(UPDATE_RUN)/parasitics/$(1).spef
 # set on the command line, FLAT_SPEFS serves both corners (the check's tests)
 FLAT_SPEFS   ?=
+# setup slack that A0 keeps on the paths of the B0 changes (B0 sets 0)
+FLAT_RESERVE ?= 200
 flat-timing:
 	@failed=0; for corner in slow fast; do \
 	  libs='$(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS)'; spef=SS; spefs='$(or $(FLAT_SPEFS),$(call flat_spefs,SS))'; \
 	  test $$corner = fast && { libs='$(call cell_libs,RVT LVT SLVT,FF) $(MACRO_LIBS)'; spef=FF; spefs='$(or $(FLAT_SPEFS),$(call flat_spefs,FF))'; }; \
 	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP=$(TOP_LEVEL) FLAT_NETLISTS='$(FLAT_NETLISTS)' \
 	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(TOP_RUN)/parasitics/$$spef.spef FLAT_SPEFS="$$spefs" \
-	    FLAT_SDC=$(call SDC_FUNC,$(TOP_LEVEL)) FLAT_REPORT=$(FLAT_OUT)/flat_timing_$$corner.rpt \
+	    FLAT_SDC=$(call SDC_FUNC,$(TOP_LEVEL)) FLAT_RESERVE_PS=$(FLAT_RESERVE) FLAT_REPORT=$(FLAT_OUT)/flat_timing_$$corner.rpt \
 	    $(STA_EXE) -no_splash -exit $(FLOW_ROOT)/scripts/flat_timing.tcl > $(FLAT_OUT)/flat_timing_$$corner.log 2>&1 || failed=1; \
 	  grep "^flat_timing:" $(FLAT_OUT)/flat_timing_$$corner.log || tail -5 $(FLAT_OUT)/flat_timing_$$corner.log; \
 	done; exit $$failed

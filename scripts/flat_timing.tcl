@@ -195,7 +195,16 @@ puts [format "flat_timing: %s %s worst %.1f ps, total %.1f ps, %d unannotated ne
 
 # Each spare gate of a metal-only change can cost 90 to 140 ps at SS, so the
 # lanes' merge stage (from its edge-9 registers into the result queue) and
-# the register port's status read path keep 200 ps of setup slack in A0.
+# the register port's status read path keep 200 ps of setup slack in A0
+# (FLAT_RESERVE_PS, default 200). B0 spends that reserve, so its run sets 0:
+# the changed paths are reported and need only non-negative slack.
+set reserve 200.0
+if { [info exists ::env(FLAT_RESERVE_PS)] && $::env(FLAT_RESERVE_PS) ne "" } {
+  if { ![string is double -strict $::env(FLAT_RESERVE_PS)] } {
+    fail "FLAT_RESERVE_PS is not a number: $::env(FLAT_RESERVE_PS)"
+  }
+  set reserve [expr { double($::env(FLAT_RESERVE_PS)) }]
+}
 set reserve_short {}
 if { $corner eq "slow" } {
   set sites [list \
@@ -215,9 +224,9 @@ if { $corner eq "slow" } {
       fail "no timed path for the $site path"
     }
     set slack [get_property $path slack]
-    puts [format "flat_timing: B0 %s path setup slack %.1f ps (at least 200)" $site $slack]
+    puts [format "flat_timing: B0 %s path setup slack %.1f ps (at least %.0f)" $site $slack $reserve]
     report_checks {*}$options -fields {fanout} -digits 1 >> $::env(FLAT_REPORT)
-    if { $slack < 200.0 } {
+    if { $slack < $reserve } {
       lappend reserve_short $site
     }
   }
@@ -230,7 +239,7 @@ if { $worst < 0.0 } {
   fail [format "%s slack %.1f ps" $label $worst]
 }
 if { [llength $reserve_short] > 0 } {
-  fail "the B0 reserve of 200 ps is short on the [join $reserve_short { and }] path"
+  fail [format "the B0 reserve of %.0f ps is short on the %s path" $reserve [join $reserve_short { and }]]
 }
 puts "flat_timing: PASS $corner $label"
 exit 0

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# test_flat_timing.py : flat timing refuses a missing level input
+# test_flat_timing.py : flat timing refuses a missing level input and a short B0 reserve
 # ---------------------------------------------------------------------------
 
 import subprocess
@@ -49,3 +49,16 @@ def test_missing_partition_netlist(built, tmp_path):
     result = flat_timing(tmp_path, FLAT_NETLISTS=" ".join(map(str, netlists)))
     assert result.returncode != 0
     assert "missing input" in result.stdout + result.stderr
+
+
+def test_reserve_short(built, tmp_path):
+    # A0 keeps 319.4 and 267.8 ps (run 010); a reserve of 400 ps is short on both.
+    result = flat_timing(tmp_path, FLAT_RESERVE=400)
+    assert result.returncode != 0
+    assert "the B0 reserve of 400 ps is short on the merge and status path" in result.stdout + result.stderr
+
+
+def test_reserve_not_a_number(built, tmp_path):
+    result = flat_timing(tmp_path, FLAT_RESERVE="lots")
+    assert result.returncode != 0
+    assert "FLAT_RESERVE_PS is not a number: lots" in result.stdout + result.stderr
