@@ -268,3 +268,21 @@ clearing write with OKAY (Dandenong-L2MC interface specification, section
 319.4 ps in the lanes' merge stage and 267.8 ps on the status read path, by
 flat timing (run 010). B0's own figures and verdicts are those of its
 sign-off runs, which its hand-off folder carries with its ``summary.txt``.
+In run 013 they were as below.
+
+==============================  ==================================================================
+Item                            B0, run 013
+==============================  ==================================================================
+Sign-off verdicts               ``l2mc_lane-b0`` PASS, ``l2mc_update`` PASS, ``l2mc-b0`` OPEN on
+                                the drop's 'tool:' rows (section 6), as A0's top
+Setup at SS / hold at FF        lane +13.5 / +6.5 ps, top +0.7 / +1.9 ps (A0: lane +14.5 / +6.5 ps)
+Changed paths, setup at SS      merge stage 157.7 ps, status read 267.4 ps by flat timing; the
+                                flag's set path +33.6 ps on the router's extraction
+Spare cells used                2 in each lane, 26 in the top; no cell added, removed, moved or
+                                resized
+Layers below M1                 unchanged at the lane and the top
+==============================  ==================================================================
+
+Integration therefore reuses A0's floorplan, power connections and clock
+budgets for B0 unchanged, swaps the GDS, netlist, SPEF and timing models of
+``l2mc_lane`` and ``l2mc``, and keeps ``l2mc_update``'s files.

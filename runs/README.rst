@@ -295,6 +295,76 @@ cause and the fix.
      - 0
      - 18,624
      - 3,348.3 cells
+   * - 012
+     - ``l2mc_lane-b0``
+     - B0 sign-off, PASS (clean clone)
+     - +13.5
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 18,624
+     - 3,348.3 cells
+   * - 012
+     - ``l2mc-b0``
+     - B0 sign-off, OPEN (tool), clean clone; B0 flat timing failed on A0's reserve rule
+     - +0.7
+     - 0
+     - +1.9
+     - 
+     - 0
+     - 20,319
+     - 2,660.9 cells
+   * - 013
+     - ``l2mc_lane``
+     - release 1.0, sign-off PASS (clean clone, A0)
+     - +14.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 18,624
+     - 3,348.3 cells
+   * - 013
+     - ``l2mc_update``
+     - release 1.0, sign-off PASS (clean clone, A0 and B0)
+     - +27.3
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 7,952
+     - 1,215.2 cells
+   * - 013
+     - ``l2mc``
+     - release 1.0, sign-off OPEN (tool), clean clone, A0
+     - +0.7
+     - 0
+     - +1.9
+     - 87
+     - 0
+     - 20,319
+     - 2,660.9 cells
+   * - 013
+     - ``l2mc_lane-b0``
+     - release 1.0, B0 sign-off PASS (clean clone)
+     - +13.5
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 18,624
+     - 3,348.3 cells
+   * - 013
+     - ``l2mc-b0``
+     - release 1.0, B0 sign-off OPEN (tool), clean clone
+     - +0.7
+     - 0
+     - +1.9
+     - 
+     - 0
+     - 20,319
+     - 2,660.9 cells
 
 2 RTL freeze
 ============
@@ -320,3 +390,5 @@ outlines stay as the specified utilization gave them at placement:
    009_closure
    010_clean_signoff
    011_b0_eco
+   012_b0_signoff
+   013_release

@@ -15,6 +15,22 @@ l2mc,setup_slack_ns,0.000737
 l2mc,synth_cells,9656
 l2mc,timed_endpoints,14220
 l2mc,wire_length_um,278892
+l2mc-b0,bench_cycles,13546
+l2mc-b0,bench_lane_lookups_per_kcycle,991.96
+l2mc-b0,bench_latency_cycles,11
+l2mc-b0,cell_area_um2,2660.86
+l2mc-b0,core_area_um2,159424
+l2mc-b0,die_area_um2,160332
+l2mc-b0,excepted_endpoints,8
+l2mc-b0,exceptions,10
+l2mc-b0,hold_slack_ns,0.001868
+l2mc-b0,max_delays_ns,2.499
+l2mc-b0,period_ns,0.833
+l2mc-b0,power_mw,275.661
+l2mc-b0,setup_slack_ns,0.000737
+l2mc-b0,synth_cells,9672
+l2mc-b0,timed_endpoints,14222
+l2mc-b0,wire_length_um,279987
 l2mc_lane,bench_cycles,13546
 l2mc_lane,bench_lane_lookups_per_kcycle,991.96
 l2mc_lane,bench_latency_cycles,11
@@ -30,6 +46,21 @@ l2mc_lane,setup_slack_ns,0.014499
 l2mc_lane,synth_cells,12192
 l2mc_lane,timed_endpoints,23452
 l2mc_lane,wire_length_um,171610
+l2mc_lane-b0,bench_cycles,13546
+l2mc_lane-b0,bench_lane_lookups_per_kcycle,991.96
+l2mc_lane-b0,bench_latency_cycles,11
+l2mc_lane-b0,cell_area_um2,3348.28
+l2mc_lane-b0,core_area_um2,26747.9
+l2mc_lane-b0,die_area_um2,27137.1
+l2mc_lane-b0,excepted_endpoints,0
+l2mc_lane-b0,exceptions,2
+l2mc_lane-b0,hold_slack_ns,0.006482
+l2mc_lane-b0,period_ns,0.833
+l2mc_lane-b0,power_mw,61.1752
+l2mc_lane-b0,setup_slack_ns,0.013548
+l2mc_lane-b0,synth_cells,12237
+l2mc_lane-b0,timed_endpoints,23452
+l2mc_lane-b0,wire_length_um,171740
 l2mc_update,bench_cycles,13546
 l2mc_update,bench_lane_lookups_per_kcycle,991.96
 l2mc_update,bench_latency_cycles,11

@@ -19,58 +19,80 @@ pins on the east edge. The routed [lane](doc/images/l2mc_lane_routed.png)
 (151.7 x 86.9 um) are drawn beside it in `doc/images`; `make pictures` draws
 all three from the final layouts.
 
-## Status
+## Status: release 1.0
 
-The design is **not signed off**: the top's static drop stays open on the
-sign-off command's own analysis. `make signoff` rebuilds every level from a
-clean checkout to GDS, runs the sign-off command on each and then the
-project's own checks; run 010 did so on commit `0bec236` in 1 h 50 min. The lane and
-the update partition give SIGNOFF PASS. The top passes every other check
-and gives SIGNOFF OPEN with only its drop open, under rows whose reason
-starts with 'tool:'. The command's analysis draws each partition's power at
-one M1 node at its centre rather than over its M6 supply pins, and so reads
-3.3% (VDD) and 3.8% (VSS) at the lanes' centres. `make top-drop` stands in:
-it solves the top's grid from its M9 feed points down to its rails, with the
-top's cells' currents and each partition's current on the vias of its pins.
-The open items stand in `signoff/pending` with their figures. The table
-gives the specification's targets against the results of run 010 (records
-in `runs/`); the levels' own drops and timing margins are those of the
-rebuilt layouts, recorded in `runs/signoff.csv`.
+This is **version 1.0** of the block, in two revisions: A0, the design as
+frozen, and B0, A0 with the two late changes of the interface specification
+(section 9), made by metal-only ECO scripts on A0's routed lane and top
+(`flow/scripts/eco_lane.tcl`, `flow/scripts/eco_top.tcl`). Every figure
+below comes from run 013, one `make signoff` and `make handoff` on a clean
+clone of commit `50c9a8f` with an empty build folder (`runs/013_release.rst`),
+unless the row names another run. Later commits change only records and
+documents.
 
-B0, the stepping with the two late changes (interface specification,
-section 9), is made by metal-only ECO scripts on the routed A0 databases of
-the lane and the top (`flow/scripts/eco_lane.tcl`, `flow/scripts/eco_top.tcl`,
-2 and 26 spare cells). It is **not signed off** and release 1.0 is not yet
-made. Run 011 (a clean clone of commit `f9cb5fa`) rebuilt A0 with the same
-figures as run 010 and built B0: the B0 lane and top netlists are proved
-equal to the patched RTL (the top's proof with the rule of commit `6930e8f`,
-run outside make), the layers below M1 are unchanged at both levels, and the
-placement checks pass on both revisions. The lane's B0 sign-off run passed
-its frozen, equivalence and timing checks and failed on the bench, since
-B0's bench landed after that run; the B0 top's sign-off, `make handoff` for
-both revisions and the B0 integration notes are still open (`runs/011_b0_eco.rst`).
-`make signoff` now builds and signs off A0 and B0 together.
+Neither revision is fully signed off. At each revision the lane and the
+update partition give **SIGNOFF PASS**. The top (A0 `l2mc`, B0 `l2mc-b0`)
+passes every other check and gives **SIGNOFF OPEN**, with only its static
+drop open under rows of `signoff/pending` whose reason starts with 'tool:'.
+The sign-off command's analysis (version 1.6d) draws each partition's power
+at one M1 node at its centre rather than over its M6 supply pins, and so
+reads 3.34% (VDD) and 3.79% (VSS) at the lanes' centres. `make top-drop`
+(and `make top-drop-b0`) stands in: it solves the top's grid from its M9
+feed points down to its rails, with the top's cells' currents and each
+partition's current on the vias of its pins, and reads 0.40% (VDD) and
+0.62% (VSS) on both revisions.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 010, bench `+test=workload` |
-| Request to resolved mask | at most 12 cycles | 11 cycles | 010, every bench run |
-| Setup at SS, lane / update / top | slack >= 0 | +14.5 / +27.3 / +0.7 ps | 010 (estimates: typical-only SRAM views) |
-| Hold at FF, lane / update / top | slack >= 0 | +6.5 / +12.6 / +1.9 ps | 010 |
-| Flat timing across the levels, SS setup / FF hold | slack >= 0 | +0.7 / +1.9 ps | `make flat-timing`, 010 |
-| B0 reserve, merge stage / status read path | at least 200 ps | 319.4 / 267.8 ps | `make flat-timing`, 010 |
-| Flow's final top slack against sign-off's | within 0.5 ps | +0.74 / +1.87 ps in the flow and at sign-off, equal within 0.01 ps at each corner | `make timing-match-l2mc`, 010 |
-| Static IR drop per rail, partition + top (VDD) | 2% | lane 0.32% + top 0.40% = 0.72%; update 0.40% + 0.40% = 0.80% | 010 (estimates: stated SRAM powers) |
-| Static IR drop per rail, partition + top (VSS) | 2% | lane 0.46% + top 0.62% = 1.08%; update 0.39% + 0.62% = 1.01% | 010 (estimates) |
-| Static IR drop of each level's own grid | 1% each (the specification's share) | lane 0.46%, update 0.40% by sign-off; top 0.40% / 0.62% by `make top-drop`, sign-off's analysis open (tool) | 010 |
-| SLVT share, lane / update / top | at most 25% | 5.9% / 7.1% / 14.5% of the final cells | `make vt-share`, 010 |
-| Utilization, lane / update / top | 52% / 54% / none | 53.4% / 55.1% / not measured at placement; 55.1% / 63.7% / 78.2% after routing (the top's with its partitions) | 010 |
-| Channels between partitions | at most 12 um | 5.4 to 5.9 um | `make check-l2mc`, 010 |
-| Spare cells, lane / update / top | about 2% of cell area, within 25 um | 2.00% / 1.99% / 2.09% of the final cell area; farthest cell 23.2 / 23.4 / 24.5 um | `make spare-cells`, 010 |
-| Placed cells, lane / update / top | about 21,000 / 19,000 / 10,000 | 18,624 / 7,952 / 20,319 (12,192 / 5,781 / 9,656 synthesized) | 010 |
-| Placed cells, all levels (four lanes) | about 113,000 | 102,767 placed; 64,191 logic cells by sign-off's levels check (`all_levels_cells`) | 010 |
-| Router, DRC and LVS | clean | clean at every level (DRC on the command's sampled windows) | 010 |
-| Scan chains | every chain shifts | 12 chains flushed | `make scan-flush`, 010 |
+| Item | A0 | B0 |
+|---|---|---|
+| Sign-off, lane / update / top | PASS / PASS / OPEN (drop, 'tool:' rows) | PASS / PASS (A0's partition) / OPEN (drop, 'tool:' rows) |
+| Own checks (`make signoff`) | all pass | all pass |
+| Hand-off (`make handoff`) | built, `build/handoff/a0` | built, `build/handoff/b0` |
+| Proof of the netlists | sign-off's equivalence check at every level | eqcheck EQUIVALENT, lane and top, against the patched RTL; sign-off's equivalence check against its synthesis |
+| Metal-only | not applicable | 0 cells added, removed, moved or resized; placement, base layers, pins, outline and clock tree kept (sign-off's frozen check); 0 of 17 (lane) and 0 of 18 (top) layers below M1 differ (`make layer-compare`) |
+| Spares used | none | 2 in each lane, 26 in the top |
+| Placement checks (`make placement-checks`, `-b0`) | pass at every level | pass at every level |
+
+Open and known weak points, each written down with its reason:
+
+- The tops' drop check, open on the 'tool:' rows above; the stand-in passes.
+- One mutant of the top's bench survives (29 of 30, on both revisions): it
+  inverts one bit of the row address with which the update partition clears
+  its alias-count table after reset. The clear then writes the same 256
+  rows in another order, so, by reasoning, no run can tell it apart; the
+  command's prover did not settle it, and no proof of the project's stands
+  in.
+- The flag set path of B0's change 2 is the tightest changed path: +33.6 ps
+  at SS on the router's extraction (`make eco-report-l2mc`); the top's
+  sign-off and flat timing hold it within the top's +0.7 ps worst slack.
+- Figures resting on the typical-only SRAM timing views or on the SRAMs'
+  stated powers are estimates.
+
+| Target | Specification | A0 | B0 | Run |
+|---|---|---|---|---|
+| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 991.96 | 013, bench `+test=workload` |
+| Request to resolved mask | at most 12 cycles | 11 cycles | 11 cycles | 013, every bench run |
+| Setup at SS, lane / update / top | slack >= 0 | +14.5 / +27.3 / +0.7 ps | +13.5 / +27.3 / +0.7 ps | 013 (estimates: typical-only SRAM views) |
+| Hold at FF, lane / update / top | slack >= 0 | +6.5 / +12.6 / +1.9 ps | +6.5 / +12.6 / +1.9 ps | 013 |
+| Flat timing across the levels, SS setup / FF hold | slack >= 0 | +0.7 / +1.9 ps | +0.7 / +1.9 ps | `make flat-timing`, `flat-timing-b0`, 013 |
+| B0 reserve, merge stage / status read path | at least 200 ps in A0 | 319.4 / 267.8 ps | 157.7 / 267.4 ps left after the changes | `make flat-timing`, `flat-timing-b0`, 013 |
+| Changed paths of B0, setup SS / hold FF | slack >= 0 | not applicable | lane merge +146.4 / +143.2 ps; top flag set +33.6 / +57.1 ps; status read +132.0 / +68.1 ps | `make eco-report-LEVEL`, 013 (router's extraction) |
+| Gates per change | at most 30 | not applicable | 2 (change 1), 26 (change 2) | 013 |
+| Flow's final top slack against sign-off's | within 0.5 ps | +0.74 / +1.87 ps in the flow and at sign-off, equal within 0.01 ps at each corner | not measured (B0 has no flow run) | `make timing-match-l2mc`, 013 |
+| Static IR drop per rail, partition + top (VDD) | 2% | lane 0.32% + top 0.40% = 0.72%; update 0.40% + 0.40% = 0.80% | the same | 013 (estimates: stated SRAM powers) |
+| Static IR drop per rail, partition + top (VSS) | 2% | lane 0.46% + top 0.62% = 1.08%; update 0.39% + 0.62% = 1.01% | the same | 013 (estimates) |
+| Static IR drop of each level's own grid | 1% each (the specification's share) | lane 0.46%, update 0.40% by sign-off; top 0.40% / 0.62% by `make top-drop`, sign-off's analysis open (tool) | the same (`make top-drop-b0`) | 013 |
+| Bench coverage, lines / branches | at least 90% | 100% / 100% | 100% / 100% (patched RTL) | 013 |
+| Mutants caught, lane / top | at least 85% | 30 of 30 / 29 of 30 | 30 of 30 / 29 of 30 | 013 |
+| SLVT share, lane / update / top | at most 25% | 5.9% / 7.1% / 14.5% of the final cells | the same | `make vt-share`, `vt-share-b0`, 013 |
+| Utilization, lane / update / top | 52% / 54% / none | 53.4% / 55.1% / not measured at placement; 55.1% / 63.7% / 78.2% after routing (the top's with its partitions) | A0's cells and outlines (none added or moved), not measured again | placement: `make check-LEVEL`, 013; after routing: 010 |
+| Channels between partitions | at most 12 um | 5.4 to 5.9 um | A0's placement (sign-off's frozen check), not measured again | `make check-l2mc`, 013 |
+| Spare cells, lane / update / top | about 2% of cell area, within 25 um | 2.00% / 1.99% / 2.09% of the final cell area; farthest cell 23.2 / 23.4 / 24.5 um | the same cells; every B0 site within 22 um of a cluster | `make spare-cells`, `spare-cells-b0`, 013 |
+| Placed cells, lane / update / top | about 21,000 / 19,000 / 10,000 | 18,624 / 7,952 / 20,319 (12,192 / 5,781 / 9,656 synthesized) | the same placed cells | 013 |
+| Placed cells, all levels (four lanes) | about 113,000 | 102,767 placed; 64,191 logic cells by sign-off's levels check (`all_levels_cells`) | 102,767; 64,387 | 013 |
+| Router, DRC and LVS | clean | clean at every level (DRC on the command's sampled windows) | the same | 013 |
+| Scan chains | every chain shifts | 12 chains flushed | 12 chains flushed | `make scan-flush`, `scan-flush-b0`, 013 |
+
+'The same' means the figure was measured again on B0 and equals A0's.
 
 The design is about 9% smaller than planned in placed cells, and about 43%
 in synthesized cells, even with the largest accepted `NUM_PROFILES` (24),
@@ -124,6 +146,13 @@ top slack to sign-off's, `make top-drop` solves the top's grid from its
 feed points down to its rails, `make spare-cells` measures the spare
 clusters of the final layouts, `make vt-share` counts SLVT cells, and
 `make scan-flush` shifts every scan chain of the final netlists. `make
-signoff` runs all of them after the sign-off command on every level
-(`SIGNOFF_ARGS=--record` writes the figures into `runs/signoff.csv`). `build/` may be a link to a cache
+layout` builds A0 at every level and then B0 by the ECO scripts on A0's
+routed lane and top. `make signoff` runs the sign-off command on every
+level of both revisions, then the own checks of both (the ones above, and
+for B0 `make equivalence-b0-LEVEL`, `eco-report-LEVEL`, `layer-compare`,
+`placement-checks-b0` and the `-b0` forms of the others);
+`SIGNOFF_ARGS=--record` writes the figures into `runs/signoff.csv`. It took
+about an hour from a clean checkout on 15 cores (runs 012 and 013). `make
+handoff` then copies both revisions' hand-off folders into `build/handoff`
+(`doc/integration.rst`, section 5). `build/` may be a link to a cache
 folder.
