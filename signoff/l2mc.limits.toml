@@ -83,3 +83,10 @@ max = 12
 [[goal]]
 figure = "die_area_um2"
 max = 160340
+
+# Power of the block on the bench's workload, every level (release 1.1):
+# 275.7 mW at release 1.0
+
+[[goal]]
+figure = "power_mw"
+max = 225.0

@@ -33,3 +33,11 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "die_area_um2"
 max = 27140
+
+# Power on the bench's workload (release 1.1): 61.2 mW at release 1.0, of
+# which 53.2 mW is the SRAMs'; four of the twelve SRAMs are not addressed on
+# a lookup
+
+[[goal]]
+figure = "power_mw"
+max = 50.0

@@ -33,3 +33,10 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "die_area_um2"
 max = 13195
+
+# Power on the bench's workload (release 1.1): 24.2 mW at release 1.0, of
+# which 22.9 mW is the SRAMs'; they are addressed only while a command runs
+
+[[goal]]
+figure = "power_mw"
+max = 18.0
