@@ -243,111 +243,123 @@ module l2mc_lane #(
   logic [7:0]        mask_row;
 
   l2mc_sram #(.WIDTH(128)) u_ip0 (
-    .clk   (clk),
-    .ce    (ip_enable[0]),
-    .we    (ip_write[0]),
-    .addr  (ip_row[0]),
-    .wdata (slot_data),
-    .rdata (ip_read[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ip_enable[0]),
+    .we      (ip_write[0]),
+    .addr    (ip_row[0]),
+    .wdata   (slot_data),
+    .rdata   (ip_read[0])
   );
 
   l2mc_sram #(.WIDTH(128)) u_ip1 (
-    .clk   (clk),
-    .ce    (ip_enable[1]),
-    .we    (ip_write[1]),
-    .addr  (ip_row[1]),
-    .wdata (slot_data),
-    .rdata (ip_read[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ip_enable[1]),
+    .we      (ip_write[1]),
+    .addr    (ip_row[1]),
+    .wdata   (slot_data),
+    .rdata   (ip_read[1])
   );
 
   l2mc_sram #(.WIDTH(128)) u_ip2 (
-    .clk   (clk),
-    .ce    (ip_enable[2]),
-    .we    (ip_write[2]),
-    .addr  (ip_row[2]),
-    .wdata (slot_data),
-    .rdata (ip_read[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ip_enable[2]),
+    .we      (ip_write[2]),
+    .addr    (ip_row[2]),
+    .wdata   (slot_data),
+    .rdata   (ip_read[2])
   );
 
   l2mc_sram #(.WIDTH(128)) u_ip3 (
-    .clk   (clk),
-    .ce    (ip_enable[3]),
-    .we    (ip_write[3]),
-    .addr  (ip_row[3]),
-    .wdata (slot_data),
-    .rdata (ip_read[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ip_enable[3]),
+    .we      (ip_write[3]),
+    .addr    (ip_row[3]),
+    .wdata   (slot_data),
+    .rdata   (ip_read[3])
   );
 
   l2mc_sram #(.WIDTH(64)) u_mac0 (
-    .clk   (clk),
-    .ce    (mac_enable[0]),
-    .we    (mac_write[0]),
-    .addr  (mac_row[0]),
-    .wdata (slot_data[63:0]),
-    .rdata (mac_read[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mac_enable[0]),
+    .we      (mac_write[0]),
+    .addr    (mac_row[0]),
+    .wdata   (slot_data[63:0]),
+    .rdata   (mac_read[0])
   );
 
   l2mc_sram #(.WIDTH(64)) u_mac1 (
-    .clk   (clk),
-    .ce    (mac_enable[1]),
-    .we    (mac_write[1]),
-    .addr  (mac_row[1]),
-    .wdata (slot_data[63:0]),
-    .rdata (mac_read[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mac_enable[1]),
+    .we      (mac_write[1]),
+    .addr    (mac_row[1]),
+    .wdata   (slot_data[63:0]),
+    .rdata   (mac_read[1])
   );
 
   l2mc_sram #(.WIDTH(64)) u_vlan0 (
-    .clk   (clk),
-    .ce    (vlan_enable[0]),
-    .we    (vlan_write[0]),
-    .addr  (vlan_row),
-    .wdata (slot_data[63:0]),
-    .rdata (vlan_read[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (vlan_enable[0]),
+    .we      (vlan_write[0]),
+    .addr    (vlan_row),
+    .wdata   (slot_data[63:0]),
+    .rdata   (vlan_read[0])
   );
 
   l2mc_sram #(.WIDTH(64)) u_vlan1 (
-    .clk   (clk),
-    .ce    (vlan_enable[1]),
-    .we    (vlan_write[1]),
-    .addr  (vlan_row),
-    .wdata (slot_data[63:0]),
-    .rdata (vlan_read[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (vlan_enable[1]),
+    .we      (vlan_write[1]),
+    .addr    (vlan_row),
+    .wdata   (slot_data[63:0]),
+    .rdata   (vlan_read[1])
   );
 
   l2mc_sram #(.WIDTH(64)) u_mask0 (
-    .clk   (clk),
-    .ce    (mask_enable[0]),
-    .we    (mask_write[0]),
-    .addr  (mask_row),
-    .wdata (slot_data[63:0]),
-    .rdata (mask_read[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mask_enable[0]),
+    .we      (mask_write[0]),
+    .addr    (mask_row),
+    .wdata   (slot_data[63:0]),
+    .rdata   (mask_read[0])
   );
 
   l2mc_sram #(.WIDTH(64)) u_mask1 (
-    .clk   (clk),
-    .ce    (mask_enable[1]),
-    .we    (mask_write[1]),
-    .addr  (mask_row),
-    .wdata (slot_data[63:0]),
-    .rdata (mask_read[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mask_enable[1]),
+    .we      (mask_write[1]),
+    .addr    (mask_row),
+    .wdata   (slot_data[63:0]),
+    .rdata   (mask_read[1])
   );
 
   l2mc_sram #(.WIDTH(64)) u_mask2 (
-    .clk   (clk),
-    .ce    (mask_enable[2]),
-    .we    (mask_write[2]),
-    .addr  (mask_row),
-    .wdata (slot_data[63:0]),
-    .rdata (mask_read[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mask_enable[2]),
+    .we      (mask_write[2]),
+    .addr    (mask_row),
+    .wdata   (slot_data[63:0]),
+    .rdata   (mask_read[2])
   );
 
   l2mc_sram #(.WIDTH(64)) u_mask3 (
-    .clk   (clk),
-    .ce    (mask_enable[3]),
-    .we    (mask_write[3]),
-    .addr  (mask_row),
-    .wdata (slot_data[63:0]),
-    .rdata (mask_read[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mask_enable[3]),
+    .we      (mask_write[3]),
+    .addr    (mask_row),
+    .wdata   (slot_data[63:0]),
+    .rdata   (mask_read[3])
   );
 
   // ===========================================================================

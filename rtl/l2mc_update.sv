@@ -227,48 +227,53 @@ module l2mc_update
   // ===========================================================================
 
   l2mc_sram #(.WIDTH(128)) u_shadow0 (
-    .clk   (clk),
-    .ce    (shadow_ce_q[0]),
-    .we    (shadow_we_q[0]),
-    .addr  (shadow_addr_q[0]),
-    .wdata (shadow_wdata),
-    .rdata (shadow_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (shadow_ce_q[0]),
+    .we      (shadow_we_q[0]),
+    .addr    (shadow_addr_q[0]),
+    .wdata   (shadow_wdata),
+    .rdata   (shadow_rdata[0])
   );
 
   l2mc_sram #(.WIDTH(128)) u_shadow1 (
-    .clk   (clk),
-    .ce    (shadow_ce_q[1]),
-    .we    (shadow_we_q[1]),
-    .addr  (shadow_addr_q[1]),
-    .wdata (shadow_wdata),
-    .rdata (shadow_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (shadow_ce_q[1]),
+    .we      (shadow_we_q[1]),
+    .addr    (shadow_addr_q[1]),
+    .wdata   (shadow_wdata),
+    .rdata   (shadow_rdata[1])
   );
 
   l2mc_sram #(.WIDTH(128)) u_shadow2 (
-    .clk   (clk),
-    .ce    (shadow_ce_q[2]),
-    .we    (shadow_we_q[2]),
-    .addr  (shadow_addr_q[2]),
-    .wdata (shadow_wdata),
-    .rdata (shadow_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (shadow_ce_q[2]),
+    .we      (shadow_we_q[2]),
+    .addr    (shadow_addr_q[2]),
+    .wdata   (shadow_wdata),
+    .rdata   (shadow_rdata[2])
   );
 
   l2mc_sram #(.WIDTH(128)) u_shadow3 (
-    .clk   (clk),
-    .ce    (shadow_ce_q[3]),
-    .we    (shadow_we_q[3]),
-    .addr  (shadow_addr_q[3]),
-    .wdata (shadow_wdata),
-    .rdata (shadow_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (shadow_ce_q[3]),
+    .we      (shadow_we_q[3]),
+    .addr    (shadow_addr_q[3]),
+    .wdata   (shadow_wdata),
+    .rdata   (shadow_rdata[3])
   );
 
   l2mc_sram #(.WIDTH(32)) u_alias (
-    .clk   (clk),
-    .ce    (alias_ce_q),
-    .we    (alias_we_q),
-    .addr  (alias_addr_q),
-    .wdata (alias_wdata_q),
-    .rdata (alias_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (alias_ce_q),
+    .we      (alias_we_q),
+    .addr    (alias_addr_q),
+    .wdata   (alias_wdata_q),
+    .rdata   (alias_rdata)
   );
 
 endmodule
