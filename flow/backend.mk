@@ -55,7 +55,7 @@ $(foreach level,$(FLOW_PLACED_LEVELS),$(eval $(call backend_constraints,$(level)
 define backend_rules
 $(call level_dir,$(1))/stamps/cts.sha: FORCE
 	@mkdir -p $$(dir $$@)
-	@sha256sum $(BACKEND_INPUTS_CTS) > $$@.new
+	@sha256sum $(BACKEND_INPUTS_CTS) $(FLOW_ROOT)/flow/$(1)/config.mk > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(call level_dir,$(1))/stamps/route.sha: FORCE

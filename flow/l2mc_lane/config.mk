@@ -36,3 +36,11 @@ export PDN_M5_PITCH = 2.70
 # (3322.7 um2 routed, less 44.0 um2 of spares).
 export LEVEL_KIND             = partition
 export SPARE_GROWTH           = 1.157
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# Mean clock latency of the registers at SS after the tree in release 1.0
+# (run 013), which buffers at the tree's root restore (cts_repair.tcl).
+export CLOCK_LATENCY_TARGET   = 332.0

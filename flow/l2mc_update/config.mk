@@ -31,3 +31,11 @@ export TARGET_UTILIZATION     = 0.54
 # (1200.5 um2 routed, less 16.9 um2 of spares).
 export LEVEL_KIND             = partition
 export SPARE_GROWTH           = 1.125
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# Mean clock latency of the registers at SS after the tree in release 1.0
+# (run 013), which buffers at the tree's root restore (cts_repair.tcl).
+export CLOCK_LATENCY_TARGET   = 282.9

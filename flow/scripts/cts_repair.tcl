@@ -1,16 +1,18 @@
 # ---------------------------------------------------------------------------
-# cts_repair.tcl : SRAM clocks, spares and timing repair after the tree
+# cts_repair.tcl : SRAM clock gates, spares and timing repair after the tree
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
 
 # ===========================================================================
-# SRAMs on the register tree
+# SRAM clock gates on the register tree
 # ===========================================================================
 
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the
-# net ahead of the nearest free-running leaf, so that it is clocked with
-# the registers and the leaf keeps its slew.
+# Each SRAM's clock gate goes beside the SRAM's clock pin and is driven from
+# the net ahead of the nearest free-running leaf, in place of that leaf's
+# buffer: the gate is the SRAM's last level, so the SRAM is clocked with the
+# registers, the leaf keeps its slew and no other branch gains a level.
+set sram_gate_cell ICGx4_ASAP7_75t_R
 
 # Returns the driving instance of a net, or "" for a port or an open net.
 proc net_driver { net } {
@@ -48,9 +50,8 @@ proc free_running_leaf { net port_net } {
   return 0
 }
 
-set sram_index 0
-foreach sram $::sram_clock_pins {
-  lassign $sram inst_name net_name
+foreach sram $::sram_clock_gates {
+  lassign $sram inst_name gate_name net_name
   set port_net [$block findNet $net_name]
   if { ![info exists leaf_list($net_name)] } {
     set leaf_list($net_name) {}
@@ -81,20 +82,17 @@ foreach sram $::sram_clock_pins {
   }
   set leaf_driver [net_driver $best]
   set sram [$block findInst $inst_name]
+  set gate [$block findInst $gate_name]
   set offset [expr { 2 * [$block getDbUnitsPerMicron] }]
   set x [expr { round($pin_x < ([[$sram getBBox] xMin] + [[$sram getBBox] xMax]) / 2.0 ? $pin_x - 2 * $offset : $pin_x + $offset) }]
   set y [expr { round($pin_y) }]
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buffer_$sram_index]
-  set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
-  $sram_net setSigType CLOCK
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $sram_net
-  $iterm connect $sram_net
-  puts [format "cts_repair: %-24s clk from %-28s by %s" $inst_name [[[$leaf_driver findITerm A] getNet] getName] \
-    [$buffer getName]]
-  incr sram_index
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  [$gate findITerm CLK] connect [[$leaf_driver findITerm A] getNet]
+  puts [format "cts_repair: %-24s gate %-36s clk from %s" $inst_name $gate_name \
+    [[[$leaf_driver findITerm A] getNet] getName]]
 }
 global_connect
 
@@ -115,6 +113,98 @@ set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ===========================================================================
+# Latency of release 1.0
+# ===========================================================================
+
+# The top times each partition by its views, whose port arcs carry the
+# partition's clock latency, and release 1.0's top closed with a fraction of
+# a picosecond to spare. A rebuilt tree can come out a level shorter, so
+# buffers at its root bring the registers' mean latency at the slow corner
+# back up to release 1.0's (CLOCK_LATENCY_TARGET, in ps); a tree that comes
+# out later is left as it is. The delay is common to every register, so it
+# moves no path inside the partition.
+proc slow_mean_latency {} {
+  set sinks [::clock_arrival::sinks [get_name [lindex [all_clocks] 0]]]
+  if { ![dict exists $sinks slow] } {
+    error "cts_repair: no slow-corner latencies"
+  }
+  set total 0.0
+  set count 0
+  dict for {pin latency} [dict get $sinks slow] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if { $master ne "NULL" && [$master isBlock] } {
+      continue
+    }
+    set total [expr { $total + $latency }]
+    incr count
+  }
+  return [expr { $total / $count }]
+}
+
+if { [info exists ::env(CLOCK_LATENCY_TARGET)] } {
+  set target $::env(CLOCK_LATENCY_TARGET)
+  set root_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+                  BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  set start [slow_mean_latency]
+  set mean $start
+  set port_net [get_nets -of_objects [get_ports [get_name [lindex [all_clocks] 0]]]]
+  set port_box [[[ord::get_db_block] findBTerm [get_name [lindex [all_clocks] 0]]] getBBox]
+  set units [expr { double([$block getDbUnitsPerMicron]) }]
+  set location [list [expr { [$port_box xMin] / $units + 1.0 }] [expr { [$port_box yMin] / $units }]]
+  set index 0
+  while { $target - $mean > 3.0 && $index < 8 } {
+    set name clock_root_delay_$index
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net $port_net -location $location \
+      -buffer_name $name -net_name ${name}_net
+    # The new buffer is the port net's only load (its name may gain a number).
+    set buffer ""
+    foreach iterm [[[$block findBTerm [get_name [lindex [all_clocks] 0]]] getNet] getITerms] {
+      set buffer [$iterm getInst]
+    }
+    if { $buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] } {
+      error "cts_repair: no root buffer after insert_buffer"
+    }
+    set name [$buffer getName]
+    # the size that brings the mean nearest the target
+    set best_size ""
+    set best_gap 1e9
+    foreach size $root_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set gap [expr { abs($target - [slow_mean_latency]) }]
+      if { $gap < $best_gap } {
+        set best_gap $gap
+        set best_size $size
+      }
+    }
+    if { $best_gap >= $target - $mean } {
+      # No size helps: the buffer comes out again, its loads back on its input.
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if { [$iterm getInst] ne $buffer } {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      puts "cts_repair: $name would bring the mean latency no nearer, and comes out"
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_size]
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [slow_mean_latency]
+    puts [format "cts_repair: %s (%s) takes the slow mean latency from %.1f to %.1f ps" $name $best_size \
+      $previous $mean]
+    incr index
+  }
+  puts [format "cts_repair: slow mean latency %.1f ps, from %.1f ps, release 1.0's %.1f ps" $mean $start $target]
+}
 
 # ===========================================================================
 # Clock gates on late enables
@@ -208,9 +298,12 @@ proc flatten_gate_root { gate } {
 
 set gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 
+# The SRAMs' gates are placed above and are left out: a buffer ahead of one
+# would clock its SRAM later.
+set sram_gate_names [lmap sram $::sram_clock_gates { lindex $sram 1 }]
 set gates {}
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
+  if { [string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $sram_gate_names } {
     lappend gates $inst
   }
 }
@@ -254,6 +347,10 @@ foreach inst $gates {
   }
   puts [format "cts_repair: %s (%s) enable %.1f ps, %.1f ps after %d buffers, %.1f ps of room left" \
     $name [[$inst getMaster] getName] $start $slack $index $room]
+}
+
+foreach name $sram_gate_names {
+  puts [format "cts_repair: %-36s enable %.1f ps" $name [get_property [get_pins $name/ENA] slack_max]]
 }
 
 # ===========================================================================

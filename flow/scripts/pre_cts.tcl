@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# pre_cts.tcl : clock wire estimate and SRAM clock pins off the tree
+# pre_cts.tcl : clock wire estimate and SRAM clock gates off the tree
 # ---------------------------------------------------------------------------
 
 # ===========================================================================
@@ -11,13 +11,17 @@
 set_wire_rc -clock -layer M5
 
 # ===========================================================================
-# SRAM clock pins
+# SRAM clock gates
 # ===========================================================================
 
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the registers. Their clock pins leave the clock net here, and
-# cts_repair.tcl hangs each on the nearest leaf of the register tree.
-set ::sram_clock_pins {}
+# Each SRAM is clocked through a clock gate of its own. The tree builder
+# would give the gates a tree of their own, clocked well ahead of the
+# registers, or add a level to every other branch to balance them. The
+# gates' clock pins leave the clock net here, and cts_repair.tcl taps each
+# gate one gate delay ahead of its SRAM's pin, on the net ahead of the
+# nearest leaf of the register tree, so that the tree is built as if the
+# SRAMs were not there.
+set ::sram_clock_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -26,7 +30,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
     error "pre_cts: [$inst getName] has no clock pin on a net"
   }
-  lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
-  $iterm disconnect
+  set gate ""
+  foreach driver [[$iterm getNet] getITerms] {
+    if { [$driver isOutputSignal] } {
+      set gate [$driver getInst]
+    }
+  }
+  if { $gate eq "" || ![string match ICG* [[$gate getMaster] getName]] } {
+    error "pre_cts: [$inst getName] is not clocked by a clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  if { [$gate_clock getNet] eq "NULL" } {
+    error "pre_cts: [$gate getName] has no clock on its clock pin"
+  }
+  lappend ::sram_clock_gates [list [$inst getName] [$gate getName] [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
 }
-puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins off the tree"
+puts "pre_cts: [llength $::sram_clock_gates] SRAM clock gates off the tree"
