@@ -44,7 +44,7 @@ early: place-l2mc_lane place-l2mc_update synth-l2mc
 # the project's own checks, each run once on a bad input
 test-checks: place-l2mc_lane
 	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py tests/test_vt_share.py tests/test_spare_cells.py tests/test_timing_match.py \
-	  tests/test_handoff_summary.py
+	  tests/test_handoff_summary.py tests/test_port_latency.py
 
 ci: lock test-model test-model-b0 function flow-ci early test-checks
 
@@ -77,7 +77,7 @@ handoff: layout
 SIGNOFF_PARTITIONS := l2mc_lane l2mc_update l2mc_lane_b0
 SIGNOFF_TOPS       := l2mc l2mc_b0
 SIGNOFF_CONFIGS    := $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)
-OWN_CHECKS_A0      := flat-timing timing-match-l2mc top-drop scan-flush reset-check vt-share spare-cells \
+OWN_CHECKS_A0      := port-latency-l2mc_lane port-latency-l2mc_update flat-timing timing-match-l2mc top-drop scan-flush reset-check vt-share spare-cells \
                       check-l2mc_lane check-l2mc_update check-l2mc placement-checks test-layout
 OWN_CHECKS_B0      := equivalence-b0-l2mc_lane equivalence-b0-l2mc eco-report-l2mc_lane eco-report-l2mc \
                       flat-timing-b0 top-drop-b0 scan-flush-b0 reset-check-b0 vt-share-b0 spare-cells-b0 \
