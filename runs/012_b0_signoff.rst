@@ -58,7 +58,7 @@ show a short reserve and a bad value failing. Run again in this build with
 that rule, B0's flat timing passed with the figures above. The A0 flat
 timing passed (merge 319.4 ps, status 267.8 ps).
 
-The other results: eqcheck EQUIVALENT for the B0 lane and the B0 top (both
+The other results: the equivalence checker gives EQUIVALENT for the B0 lane and the B0 top (both
 through make, with the hint rule of commit ``6930e8f``); ECO slack on the
 router's extraction as in run 011; layer comparison PASS, 0 of 17 (lane)
 and 0 of 18 (top) layers below M1 differ; placement checks PASS on both

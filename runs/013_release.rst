@@ -72,8 +72,8 @@ Check                                Result
 ``vt-share``, ``-b0``                PASS: SLVT 5.9%, 7.1%, 14.5%
 ``spare-cells``, ``-b0``             PASS: 2.00%, 1.99%, 2.09%; every B0 site within 21.9 um of a cluster
 ``check-LEVEL``                      PASS: channels 5.4 to 5.9 um
-``equivalence-b0-l2mc_lane``         EQUIVALENT (eqcheck, exit 0), B0 lane netlist against patched RTL
-``equivalence-b0-l2mc``              EQUIVALENT (eqcheck, exit 0), B0 top netlist against patched RTL
+``equivalence-b0-l2mc_lane``         EQUIVALENT (equivalence checker, exit 0), B0 lane netlist against patched RTL
+``equivalence-b0-l2mc``              EQUIVALENT (equivalence checker, exit 0), B0 top netlist against patched RTL
 ``eco-report-l2mc_lane``             merge stage +146.4 ps at SS, +143.2 ps at FF
 ``eco-report-l2mc``                  flag set +33.6 ps at SS, +57.1 ps at FF; status read +132.0 ps,
                                      +68.1 ps

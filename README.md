@@ -47,7 +47,7 @@ partition's current on the vias of its pins, and reads 0.40% (VDD) and
 | Sign-off, lane / update / top | PASS / PASS / OPEN (drop, 'tool:' rows) | PASS / PASS (A0's partition) / OPEN (drop, 'tool:' rows) |
 | Own checks (`make signoff`) | all pass | all pass |
 | Hand-off (`make handoff`) | built, `build/handoff/a0` | built, `build/handoff/b0` |
-| Proof of the netlists | sign-off's equivalence check at every level | eqcheck EQUIVALENT, lane and top, against the patched RTL; sign-off's equivalence check against its synthesis |
+| Proof of the netlists | sign-off's equivalence check at every level | the equivalence checker: EQUIVALENT, lane and top, against the patched RTL; sign-off's equivalence check against its synthesis |
 | Metal-only | not applicable | 0 cells added, removed, moved or resized; placement, base layers, pins, outline and clock tree kept (sign-off's frozen check); 0 of 17 (lane) and 0 of 18 (top) layers below M1 differ (`make layer-compare`) |
 | Spares used | none | 2 in each lane, 26 in the top |
 | Placement checks (`make placement-checks`, `-b0`) | pass at every level | pass at every level |
@@ -129,8 +129,15 @@ change needs a reason from a report, a review or a failing test.
 The required tools are the machine's `signoff` command, which is the
 project's sign-off, and the synthesis, layout, simulation and equivalence
 tools named in `tools/README.rst`, with OpenROAD-flow-scripts, OpenROAD,
-Verilator and Python 3 with pytest and numpy. The test command, which CI runs through
-`.ci/run`, is:
+Verilator and Python 3 with pytest and numpy. pytest is installed as `.ci/run`
+does it:
+
+    python3 -m pip install --quiet --disable-pip-version-check pytest
+
+Without it, `make ci` stops at the model tests, and `make signoff` builds and
+signs off every level, but its own layout tests (`test-layout` and
+`test-layout-checks`) fail with "No module named pytest", so it fails. The test command, which CI runs through `.ci/run`,
+is:
 
     make ci
 
