@@ -5,9 +5,9 @@ Dandenong-L2MC design review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who worked concrete cases through it. Each finding below was shown with a
-failing case, and the plan was fixed. The last column names the bench run
+The plan was reviewed before design work by working concrete cases through
+it. Each finding below was shown with a failing case, and the plan was
+fixed. The last column names the bench run
 (``+test=NAME``) or flow run that covers it. A second review of the plan added
 findings S1 to S3.
 
@@ -208,3 +208,52 @@ failing case that led to the change.
      - M8 and M9 straps at their widest (2 um) and 10.8 um apart, which
        gives 297 feed points a rail.
      - ``make top-drop`` on top runs 20 and 25 (runs/007)
+
+3 Release 1.1 review
+====================
+
+The SRAM clock gating of release 1.1 (plan, section 8.2) was reviewed against
+the requirements before layout. Each row gives the failing case, the fix in
+the plan and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Balancing a new gate level adds a buffer on every ungated branch of
+       the update partition, so the ``upd_*`` launch registers move 25 to
+       40 ps later at SS, while the broadcast into the lanes' slot registers
+       has only 14.5 ps of setup slack.
+     - medium
+     - The gates are tapped one gate delay ahead of the SRAM pins, and the
+       port registers of both partitions keep release 1.0's clock latency.
+       Where a rebuilt tree comes out shorter, root buffers restore the mean
+       latency at SS.
+     - ``make port-latency-LEVEL`` after each partition's tree, and the flat
+       timing of the hierarchy (runs/014)
+   * - P2
+     - A lane port register 2 to 3 ps later shifts every top-to-lane path by
+       that much, in setup one way and hold the other, while the top keeps
+       +0.7 ps of setup and +1.9 ps of hold slack, so the top's release 1.0
+       sign-off does not carry over.
+     - medium
+     - No carry-over is assumed. The top and the flat timing are signed off
+       again on the new partition views, after the latency report of P1.
+     - the top's sign-off and flat timing of release 1.1 (runs/014)
+   * - P3
+     - If a chip enable were held for a whole command, the workload, which
+       issues commands continuously, would keep the update partition's SRAMs
+       clocked nearly all the time and read 24.2 mW against a goal of
+       18.0 mW.
+     - medium
+     - Each chip enable is raised for one cycle an access. The plan gives
+       each SRAM's enable duty on the workload (2 to 3%) and the expected
+       power (8.5 mW), as an estimate.
+     - plan, section 8.1, and sign-off's power check of the update
+       partition (runs/014)

@@ -252,6 +252,93 @@ M8       none                10.8 um             2.0
 M9       none                10.8 um             2.0
 =======  ==================  ==================  ===============
 
+8.1 Power budget
+----------------
+
+Release 1.0 drew the power below on the testbench's workload at the typical
+corner (sign-off's power check, run 013). Each SRAM's timing view charges
+1.345 pJ on every edge of its clock pin, enabled or not, which is 3.23 mW an
+SRAM at 1.2 GHz. Sign-off adds the stated SRAM powers of section 8 to each
+instance. Every SRAM figure rests on these abstract views and stated powers,
+so it is an estimate.
+
+===============  ========  ===========  ========  =======  ==========  =========  =====
+Level            Total     SRAM clock   Stated    SRAM     Clock tree  Registers  Logic
+                           energy       power     leakage
+===============  ========  ===========  ========  =======  ==========  =========  =====
+``l2mc_lane``    61.2      38.8         12.8      1.5      2.3         4.0        1.7
+``l2mc_update``  24.2      16.2         6.1       0.6      0.7         0.6        0.04
+``l2mc``         275.7     (each level's own, and 2.4, 2.9 and 1.4 in the top's logic)
+===============  ========  ===========  ========  =======  ==========  =========  =====
+
+All figures are in mW. The enable duty of each SRAM on the workload, the
+share of cycles in which its chip enable is high, is taken from the activity
+that sign-off's power check annotates (run 013), and sets the clock energy
+left once the SRAM clock is gated by its enable.
+
+==============  ===========================  ============  ==============  ============
+Level           SRAMs                        Enable duty   Clock energy    Saved (mW)
+                                                           gated (mW)
+==============  ===========================  ============  ==============  ============
+``l2mc_lane``   IP 0 to 3                    0.97 to 0.98  12.6            0.3
+``l2mc_lane``   MAC 0 and 1                  0.97          6.3             0.2
+``l2mc_lane``   VLAN 0 and 1                 0.52, 0.47    3.2             3.3
+``l2mc_lane``   group mask 0 to 3            0.22, 0.16,   1.8             11.1
+                                             0.10, 0.09
+``l2mc_update`` shadow 0 to 3                0.027, 0.021  0.3             12.6
+                                             (1 to 3)
+``l2mc_update`` alias                        0.025         0.08            3.1
+==============  ===========================  ============  ==============  ============
+
+A lookup enables every IP and MAC SRAM, one of the two VLAN SRAMs and one of
+the four group-mask SRAMs. The update partition raises each SRAM's chip
+enable for one cycle an access, never for a whole command, and the workload's
+commands read and write its tables in 2 to 3% of cycles. Gating every SRAM
+clock by its enable therefore gives, as an estimate, about 46.3 mW a lane,
+8.5 mW for the update partition and 200 mW for the block. The goals are at
+most 50.0 mW (lane), 18.0 mW (update partition) and 225.0 mW (the block,
+every level), which leaves room for the clock gates themselves and for a
+workload with more updates. Every other share of the total is small (the
+clock tree is under 4% of a lane), so no other lever is taken. No function,
+table size or SRAM is removed to save power.
+
+8.2 SRAM clock gates
+--------------------
+
+Each SRAM wrapper holds a clock gate (the kit's ICG, behind the clock-gate
+wrapper) whose enable is the SRAM's chip enable and whose test enable is
+``scan_en``. The chip enable still reaches the SRAM, which acts only on an
+edge with it high, so the function at the ports and every register are
+unchanged. The points below are handled as follows.
+
+* The chip enables of the IP, MAC and VLAN SRAMs and of the update
+  partition's SRAMs are register outputs. The group-mask enables are decoded
+  from the registered hit (edge 7 to 8) and had 156 ps of setup slack at the
+  SRAM. The gate samples its enable at its own clock pin, one gate delay
+  ahead of the SRAM's, so that path pays the gate's delay and setup, about
+  60 ps at SS.
+* The gates leave the clock net before the tree is built, as the SRAM clock
+  pins did in release 1.0. After the tree, each gate is placed beside its
+  SRAM's clock pin and driven from the net ahead of the nearest register
+  leaf, in place of release 1.0's SRAM clock buffer. The gate is then the
+  SRAM's last level, so the SRAM is clocked with the registers that drive
+  and capture it, and no other branch gains a level.
+* The port registers of both partitions keep release 1.0's clock latency.
+  Where a rebuilt tree comes out shorter, buffers at its root restore the
+  registers' mean latency at SS. The latency of every port register at SS
+  and FF is reported against release 1.0's after each partition's tree
+  (``make port-latency-LEVEL``), because the broadcast into the lanes keeps
+  only 14.5 ps and the top 0.7 ps (setup) and 1.9 ps (hold). The top and the
+  flat timing are signed off again on the new partition views.
+* In scan shift ``scan_en`` opens every gate, so the SRAMs are clocked as in
+  release 1.0 and their contents are not defined after shift.
+* The table clear after a core reset enables every SRAM in each cycle of the
+  clear, and a write slot or the move broadcast enables the SRAMs that its
+  target names at the stage that owns each SRAM's port, so both open the
+  gates they need.
+* Sign-off's timing checks each gate's enable against its clock at every
+  corner.
+
 9 Test and late change
 ======================
 
