@@ -89,7 +89,7 @@ gds-$(1): $(call results_dir,$(1))/6_final.gds
 picture-routed-$(1): $(call results_dir,$(1))/6_final.gds
 	cd $(call level_dir,$(1)) && QT_QPA_PLATFORM=offscreen DEF=$(call results_dir,$(1))/6_final.def \
 	  PLATFORM_DIR=$(ASAP7_DIR) MACRO_LEFS='$(MACRO_LEFS)' IMAGE=$(call level_dir,$(1))/routed \
-	  ROUTED=1 $(VIEW_EXE) -exit $(FLOW_SCRIPTS)/picture.tcl > routed_picture.log 2>&1
+	  ROUTED=1 PICTURE_STYLE=partition $(VIEW_EXE) -exit $(FLOW_SCRIPTS)/picture.tcl > routed_picture.log 2>&1
 
 endef
 
