@@ -43,7 +43,20 @@ puts [format "eco_lane: site at (%.1f, %.1f) um, %d function loads of %s" $site_
 # polarity: ~take_group = NAND2(use_group, ~merge_aliased)
 set use_group    [eco_gate 1 INV   eco_b0_use_group    [list $use_n] $site_x $site_y]
 set take_group_n [eco_gate 1 NAND2 eco_b0_take_group_n [list $use_group $alias_n] $site_x $site_y]
+
+# A buffer that the loads share with a scan-in pin would put the changed
+# gate into the chain, so such pins go back onto the flop's output, or onto
+# the INV's for an odd number of inversions.
+set scan_pins {}
+foreach iterm $loads {
+  lappend scan_pins {*}[eco_scan_pins_behind $iterm]
+}
 eco_move_loads $loads $take_group_n
+foreach entry $scan_pins {
+  lassign $entry pin parity
+  eco_connect $pin [expr { $parity ? $use_group : $use_n }]
+  puts "eco_lane: [[$pin getInst] getName]/SI kept on the chain, [expr { $parity ? {inverted} : {as before} }]"
+}
 
 eco_print_record 1
 eco_route $::env(ECO_DRC_REPORT)

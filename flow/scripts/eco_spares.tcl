@@ -88,6 +88,35 @@ proc eco_function_loads { net } {
   return $loads
 }
 
+# Scan-in pins behind a function load, reached through buffers and
+# inverters, each with the number of inversions on the way (0 or 1)
+proc eco_scan_pins_behind { iterm {parity 0} } {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(BUF|INV|HB)} $master] } {
+    return {}
+  }
+  if { [string match INV* $master] } {
+    set parity [expr { 1 - $parity }]
+  }
+  set net [[eco_output_iterm $inst] getNet]
+  if { $net eq "NULL" } {
+    return {}
+  }
+  set found {}
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    if { [$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "SI" } {
+      lappend found [list $load $parity]
+    } else {
+      lappend found {*}[eco_scan_pins_behind $load $parity]
+    }
+  }
+  return $found
+}
+
 proc eco_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
