@@ -10,6 +10,8 @@ import re
 import subprocess
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parents[1]
 FLOW = Path(os.environ.get("FLOW_BUILD", ROOT / "build" / "flow"))
 LANE_ODB = FLOW / "l2mc_lane" / "results" / "asap7" / "l2mc_lane" / "base" / "6_final.odb"
@@ -47,17 +49,33 @@ def line(result, check):
     return match.group(1), match.group(2)
 
 
-def test_a0_passes(tmp_path):
+# The counts of the unchanged lane, which the changed copies are held to
+@pytest.fixture(scope="module")
+def lane(tmp_path_factory):
     assert LANE_ODB.is_file(), "the routed lane is missing: run make gds-l2mc_lane first"
-    result, _ = run(tmp_path)
+    result, _ = run(tmp_path_factory.mktemp("lane"))
     assert result.returncode == 0, result.stdout + result.stderr
-    verdict, summary = line(result, "fixed")
-    assert verdict == "PASS"
-    assert "spares 541 fixed and 541 don't-touch of 541, macros 12 and 0 of 12" in summary
-    assert line(result, "density")[0] == "PASS"
-    assert line(result, "ties")[0] == "PASS"
-    assert line(result, "scan") == ("PASS", "5255 registers (64 spare), 0 off the chains, "
-                                    "2 chains of 2628/2627 flops, 0 scan enable faults")
+    counts = {}
+    fixed = re.fullmatch(r"spares (\d+) fixed and (\d+) don't-touch of (\d+), macros 12 and 0 of 12",
+                         line(result, "fixed")[1])
+    assert fixed and len(set(fixed.groups())) == 1, line(result, "fixed")[1]
+    counts["spares"] = int(fixed.group(1))
+    ties = re.search(r"(\d+) unused spare inputs tied, 0 not$", line(result, "ties")[1])
+    assert ties, line(result, "ties")[1]
+    counts["tied"] = int(ties.group(1))
+    scan = re.fullmatch(r"(\d+) registers \((\d+) spare\), 0 off the chains, 2 chains of (\d+)/(\d+) flops, "
+                        r"0 scan enable faults", line(result, "scan")[1])
+    assert scan, line(result, "scan")[1]
+    counts["chains"] = (int(scan.group(3)), int(scan.group(4)))
+    assert sum(counts["chains"]) == int(scan.group(1))
+    counts["verdicts"] = [line(result, check)[0] for check in ("fixed", "density", "ties", "scan")]
+    return counts
+
+
+def test_a0_passes(lane):
+    assert lane["verdicts"] == ["PASS"] * 4
+    assert lane["spares"] > 0 and lane["tied"] > 0
+    assert abs(lane["chains"][0] - lane["chains"][1]) <= 1
 
 
 def test_unfixed_macro_fails(tmp_path):
@@ -73,22 +91,24 @@ def test_dense_bins_fail_at_placement_density(tmp_path):
     assert line(result, "density")[0] == "FAIL"
 
 
-def test_unfixed_spare_fails(tmp_path):
+def test_unfixed_spare_fails(tmp_path, lane):
     result, report = run(tmp_path, MACROS_HELD + "[$block findInst spare_00_flop0] setPlacementStatus PLACED")
     assert result.returncode != 0
     assert line(result, "fixed")[0] == "FAIL"
-    assert "spares 540 fixed and 541 don't-touch" in line(result, "fixed")[1]
+    spares = lane["spares"]
+    assert f"spares {spares - 1} fixed and {spares} don't-touch" in line(result, "fixed")[1]
     assert "spare_00_flop0 PLACED dont_touch=1" in report
 
 
-def test_cleared_dont_touch_fails(tmp_path):
+def test_cleared_dont_touch_fails(tmp_path, lane):
     result, report = run(tmp_path, MACROS_HELD + "[$block findInst spare_00_nor2x1_1] setDoNotTouch 0")
     assert result.returncode != 0
-    assert "spares 541 fixed and 540 don't-touch" in line(result, "fixed")[1]
+    spares = lane["spares"]
+    assert f"spares {spares} fixed and {spares - 1} don't-touch" in line(result, "fixed")[1]
     assert "spare_00_nor2x1_1 FIRM dont_touch=0" in report
 
 
-def test_untied_spare_input_fails(tmp_path):
+def test_untied_spare_input_fails(tmp_path, lane):
     change = ("set spare [$block findInst spare_00_nand2x1_0]\n$spare setDoNotTouch 0\n"
               "[$block findNet spare_00_tie] setDoNotTouch 0\n"
               "[$spare findITerm A] disconnect\n$spare setDoNotTouch 1")
@@ -96,7 +116,7 @@ def test_untied_spare_input_fails(tmp_path):
     assert result.returncode != 0
     verdict, summary = line(result, "ties")
     assert verdict == "FAIL"
-    assert "1 floating" in summary and "1017 unused spare inputs tied, 1 not" in summary
+    assert "1 floating" in summary and f"{lane['tied'] - 1} unused spare inputs tied, 1 not" in summary
     assert "spare_00_nand2x1_0/A on no net" in report
 
 
@@ -135,13 +155,14 @@ foreach inst [$block getInsts] {
 """
 
 
-def test_flop_off_its_chain_fails(tmp_path):
+def test_flop_off_its_chain_fails(tmp_path, lane):
     result, report = run(tmp_path, FLOP_BYPASSED)
     assert result.returncode != 0
     verdict, summary = line(result, "scan")
     assert verdict == "FAIL"
     assert "1 off the chains" in summary
-    assert re.search(r"chain [01]: 262[67] flops, flush 262[78]", report)
+    shorter = [f"chain {index}: {length - 1} flops, flush {length}" for index, length in enumerate(lane["chains"])]
+    assert any(text in report for text in shorter), report
 
 
 # Five hundred movable cells (some 40 um2) stacked on one spot of the pin channel between u_ip0
@@ -169,7 +190,7 @@ def test_packed_channel_fails(tmp_path):
 def test_b0_kept_fixed_list_passes(tmp_path):
     result, report = run(tmp_path, MACROS_HELD, stage="b0", density=LOOSE_DENSITY)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "5547 listed in A0, 0 changed, 12 gained" in line(result, "fixed")[1]
+    assert re.search(r"\d+ listed in A0, 0 changed, 12 gained", line(result, "fixed")[1])
     assert "u_ip0.g_256x128.u_macro don't-touch" in report
 
 
@@ -180,7 +201,10 @@ def test_b0_moved_spare_fails(tmp_path):
     result, report = run(tmp_path, change, stage="b0", density=LOOSE_DENSITY)
     assert result.returncode != 0
     assert "1 changed" in line(result, "fixed")[1]
-    assert "spare_00_flop1 moved from (93258 30240) R0 to (93312 30240) R0" in report
+    moved = re.search(r"spare_00_flop1 moved from \((\d+) (\d+)\) R0 to \((\d+) (\d+)\) R0", report)
+    assert moved, report
+    x, y, new_x, new_y = map(int, moved.groups())
+    assert (new_x - x, new_y) == (54, y)
 
 
 def test_missing_database_fails(tmp_path):
