@@ -365,6 +365,86 @@ cause and the fix.
      - 0
      - 20,319
      - 2,660.9 cells
+   * - 014
+     - ``l2mc_lane``
+     - gated SRAM clocks, first whole build, sign-off
+     - +4.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 18,576
+     - 3,341.5 cells
+   * - 014
+     - ``l2mc_update``
+     - gated SRAM clocks, root buffer, sign-off
+     - +17.0
+     - 0
+     - +12.1
+     - 18
+     - 0
+     - 8,074
+     - 1,220.1 cells
+   * - 014
+     - ``l2mc``
+     - gated SRAM clocks, first whole build, sign-off
+     - +2.3
+     - 0
+     - +3.6
+     - 90
+     - 0
+     - 21,356
+     - 2,747.5 cells
+   * - 015
+     - ``l2mc_lane``
+     - release 1.1, sign-off PASS (clean clone, A0)
+     - +4.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 18,576
+     - 3,341.5 cells
+   * - 015
+     - ``l2mc_update``
+     - release 1.1, sign-off PASS (clean clone, A0 and B0)
+     - +17.0
+     - 0
+     - +12.1
+     - 18
+     - 0
+     - 8,074
+     - 1,220.1 cells
+   * - 015
+     - ``l2mc``
+     - release 1.1, sign-off OPEN (tool), clean clone, A0
+     - +2.3
+     - 0
+     - +3.6
+     - 90
+     - 0
+     - 21,356
+     - 2,747.5 cells
+   * - 015
+     - ``l2mc_lane-b0``
+     - release 1.1, B0 sign-off PASS (clean clone)
+     - +4.6
+     - 0
+     - +7.9
+     - 
+     - 0
+     - 18,576
+     - 3,341.5 cells
+   * - 015
+     - ``l2mc-b0``
+     - release 1.1, B0 sign-off OPEN (tool), clean clone
+     - +2.4
+     - 0
+     - +3.6
+     - 
+     - 0
+     - 21,356
+     - 2,747.5 cells
 
 2 RTL freeze
 ============
@@ -392,3 +472,5 @@ outlines stay as the specified utilization gave them at placement:
    011_b0_eco
    012_b0_signoff
    013_release
+   014_sram_clock_gating
+   015_release
