@@ -172,8 +172,12 @@ models for the partitions, so the top's verdict holds for the files
 delivered. Sign-off does not judge a block's models against its layout.
 The models therefore rest on the router's heavier wires, and where they and
 the SPEF disagree, timing on the netlists and the SPEF is the reference. On
-them, the project's flat timing read setup +0.7 ps at SS and hold +1.9 ps
-at FF, the top's own sign-off figures (run 010).
+them, the project's flat timing read setup +2.3 ps at SS and hold +3.6 ps
+at FF, the top's own sign-off figures (run 015). Release 1.1 rebuilt the
+partitions' clock trees around the SRAM clock gates, so every partition and
+top view differs from release 1.0's. Root buffers hold each partition's
+mean register latency within 2 ps of release 1.0's at SS, and each port's
+registers within 14.5 ps on average (run 014).
 
 The netlist is the flow's final one. Sign-off's export of the same DEF
 differs from it only in the order of the pins within an instance, so the
@@ -216,24 +220,31 @@ The static drop limit is 2% of the supply on each rail, shared as 1% for
 each partition, measured from its own M6 pins, and 1% for the top, measured
 from the feed points (Dandenong-L2MC implementation plan, section 8). The
 drop of the chip's own grid above the feed points comes on top of it. The
-figures of run 010, on the bench's workload with the SRAMs' stated powers,
+figures of run 015, on the bench's workload with the SRAMs' stated powers,
 are estimates and are given below.
 
 =====  ======  ================  ======  ============  ==============
 Rail   Lane    Update partition  Top     Lane and top  Update and top
 =====  ======  ================  ======  ============  ==============
-VDD    0.32%   0.40%             0.40%   0.72%         0.80%
-VSS    0.46%   0.39%             0.62%   1.08%         1.01%
+VDD    0.48%   0.65%             0.39%   0.87%         1.04%
+VSS    0.29%   0.57%             0.63%   0.92%         1.20%
 =====  ======  ================  ======  ============  ==============
 
 The top's figures are those of the project's own analysis (``make
 top-drop``), which spreads each partition's current over the vias on its M6
 supply pins. Sign-off's analysis draws each partition's power at one M1
-node at its centre, where the top has no M1, and reads 3.34% (VDD) and
-3.79% (VSS) there, so the top's drop check stays open under a 'tool:' row
-of the pending list and the top's verdict is OPEN (run 010). The block
-draws 275.7 mW on the bench's workload at 1.2 GHz (run 010, an estimate on
-the SRAMs' stated powers).
+node at its centre, where the top has no M1, and reads 2.52% (VDD) and
+2.86% (VSS) there, so the top's drop check stays open under a 'tool:' row
+of the pending list and the top's verdict is OPEN (run 015).
+
+The block draws 199.8 mW on the bench's workload at 1.2 GHz, against
+275.7 mW in release 1.0, because each SRAM's clock is gated by its chip
+enable. A lane draws 46.2 mW and the update partition 8.3 mW (run 015).
+These figures are estimates on the SRAMs' abstract views and stated
+powers, and they follow the workload: a lane's group-mask and VLAN SRAMs,
+and all of the update partition's, are clocked only in the cycles that
+access them (Dandenong-L2MC implementation plan, section 8.1), so a
+workload with more updates draws more.
 
 7 Revision B0
 =============
@@ -265,19 +276,21 @@ and by ``axi_rst_n``, and it is kept through ``rst_n``. Software written for
 B0 runs on A0 unchanged, because A0 reads bit 8 as 0 and ignores the
 clearing write with OKAY (Dandenong-L2MC interface specification, section
 6). A0 left the paths of both changes at least 200 ps of setup for them:
-319.4 ps in the lanes' merge stage and 267.8 ps on the status read path, by
-flat timing (run 010). B0's own figures and verdicts are those of its
+297.6 ps in the lanes' merge stage and 246.7 ps on the status read path, by
+flat timing (run 015). B0's own figures and verdicts are those of its
 sign-off runs, which its hand-off folder carries with its ``summary.txt``.
-In run 013 they were as below.
+In run 015 they were as below.
 
 ==============================  ==================================================================
-Item                            B0, run 013
+Item                            B0, run 015
 ==============================  ==================================================================
 Sign-off verdicts               ``l2mc_lane-b0`` PASS, ``l2mc_update`` PASS, ``l2mc-b0`` OPEN on
                                 the drop's 'tool:' rows (section 6), as A0's top
-Setup at SS / hold at FF        lane +13.5 / +6.5 ps, top +0.7 / +1.9 ps (A0: lane +14.5 / +6.5 ps)
-Changed paths, setup at SS      merge stage 157.7 ps, status read 267.4 ps by flat timing; the
-                                flag's set path +33.6 ps on the router's extraction
+Setup at SS / hold at FF        lane +4.6 / +7.9 ps, top +2.4 / +3.6 ps (A0: lane +4.6 / +7.9 ps,
+                                top +2.3 / +3.6 ps)
+Changed paths, setup at SS      merge stage 117.4 ps, status read 246.2 ps by flat timing; the
+                                flag's set path +100.6 ps on the router's extraction
+Power on the bench's workload   lane 46.1 mW, top with its partitions 199.7 mW (estimates)
 Spare cells used                2 in each lane, 26 in the top; no cell added, removed, moved or
                                 resized
 Layers below M1                 unchanged at the lane and the top

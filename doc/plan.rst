@@ -268,27 +268,28 @@ Level            Total     SRAM clock   Stated    SRAM     Clock tree  Registers
 ===============  ========  ===========  ========  =======  ==========  =========  =====
 ``l2mc_lane``    61.2      38.8         12.8      1.5      2.3         4.0        1.7
 ``l2mc_update``  24.2      16.2         6.1       0.6      0.7         0.6        0.04
-``l2mc``         275.7     (each level's own, and 2.4, 2.9 and 1.4 in the top's logic)
+``l2mc``         275.7     269.0                              2.4         2.9        1.4
 ===============  ========  ===========  ========  =======  ==========  =========  =====
 
-All figures are in mW. The enable duty of each SRAM on the workload, the
+All figures are in mW. The top's figure in the SRAM column is its five
+partitions' whole power. The enable duty of each SRAM on the workload, the
 share of cycles in which its chip enable is high, is taken from the activity
 that sign-off's power check annotates (run 013), and sets the clock energy
 left once the SRAM clock is gated by its enable.
 
-==============  ===========================  ============  ==============  ============
-Level           SRAMs                        Enable duty   Clock energy    Saved (mW)
-                                                           gated (mW)
-==============  ===========================  ============  ==============  ============
-``l2mc_lane``   IP 0 to 3                    0.97 to 0.98  12.6            0.3
-``l2mc_lane``   MAC 0 and 1                  0.97          6.3             0.2
-``l2mc_lane``   VLAN 0 and 1                 0.52, 0.47    3.2             3.3
-``l2mc_lane``   group mask 0 to 3            0.22, 0.16,   1.8             11.1
-                                             0.10, 0.09
-``l2mc_update`` shadow 0 to 3                0.027, 0.021  0.3             12.6
-                                             (1 to 3)
-``l2mc_update`` alias                        0.025         0.08            3.1
-==============  ===========================  ============  ==============  ============
+===============  ===========================  ============  ==============  ============
+Level            SRAMs                        Enable duty   Clock energy    Saved (mW)
+                                                            gated (mW)
+===============  ===========================  ============  ==============  ============
+``l2mc_lane``    IP 0 to 3                    0.97 to 0.98  12.6            0.3
+``l2mc_lane``    MAC 0 and 1                  0.97          6.3             0.2
+``l2mc_lane``    VLAN 0 and 1                 0.52, 0.47    3.2             3.3
+``l2mc_lane``    group mask 0 to 3            0.22, 0.16,   1.8             11.1
+                                              0.10, 0.09
+``l2mc_update``  shadow 0 to 3                0.027, 0.021  0.3             12.6
+                                              (1 to 3)
+``l2mc_update``  alias                        0.025         0.08            3.1
+===============  ===========================  ============  ==============  ============
 
 A lookup enables every IP and MAC SRAM, one of the two VLAN SRAMs and one of
 the four group-mask SRAMs. The update partition raises each SRAM's chip
