@@ -46,8 +46,9 @@ group-mask SRAMs, and the update partition enables its SRAMs in 2 to 3% of
 the workload's cycles, so gating their clocks saves 15.0 mW a lane and
 15.9 mW in the update partition. The ports' behaviour, every register and
 the pipeline are unchanged. The clock gates are tapped one gate delay ahead
-of their SRAMs, and root buffers keep the partitions' mean clock latency at
-release 1.0's (`make port-latency-LEVEL` reports each port register
+of their SRAMs, and a root buffer brought the update partition's mean clock
+latency, whose rebuilt tree came out a level shorter, back to release 1.0's
+(`make port-latency-LEVEL` reports each port register
 against release 1.0, `runs/014_sram_clock_gating.rst`).
 
 Neither revision is fully signed off. At each revision the lane and the
@@ -127,7 +128,8 @@ tree, repair and spare cells.
 ### Release 1.0
 
 The previous release, 1.0, is commit `b3971b4` (run 013,
-`runs/013_release.rst`), and it still builds from that commit. Its figures
+`runs/013_release.rst`). Its sources are unchanged at that commit, and it
+was not built again for release 1.1. Its figures
 differ from release 1.1's in power (above), timing (lane +14.5 / +6.5 ps,
 update +27.3 / +12.6 ps, top +0.7 / +1.9 ps at SS setup / FF hold) and the
 drop of the command's one-node analysis (3.34% / 3.79%); its verdicts were
