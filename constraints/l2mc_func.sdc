@@ -3,10 +3,32 @@
 # ---------------------------------------------------------------------------
 
 # ===========================================================================
+# Speed grade
+# ===========================================================================
+
+# The 1.2 GHz grade (1200) and the 1.3 GHz grade (1300) share these
+# constraints (plan, section 10). L2MC_GRADE, a Tcl or an environment
+# variable, selects one; there is no default.
+if {[info exists ::L2MC_GRADE]} {
+  set grade $::L2MC_GRADE
+} elseif {[info exists ::env(L2MC_GRADE)]} {
+  set grade $::env(L2MC_GRADE)
+} else {
+  error "L2MC_GRADE is not set: 1200 or 1300"
+}
+
+# Periods and the port budgets (architecture, sections 11 and 14): each
+# budget keeps its share of the period at both grades.
+#                      clk  axi_clk  west  east  south  other
+set budgets [dict get {1200 {833 1666    542   380   670    417}
+                       1300 {769 1538    500   351   618    385}} $grade]
+lassign $budgets clk_period axi_period west_ps east_ps south_ps other_ps
+
+# ===========================================================================
 # Clocks
 # ===========================================================================
 
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # The chip divides clk by two ahead of the axi_clk pin, with rising edges on
 # every second clk edge, so transfers between the two are one clk cycle. The
@@ -49,9 +71,9 @@ set axi_outside [at_mean_arrival axi_clk]
 set request_inputs  [get_ports {req*_valid req*_data}]
 set request_outputs [get_ports {req*_ready}]
 
-set_input_delay  {*}$clk_outside -max 542 $request_inputs
+set_input_delay  {*}$clk_outside -max $west_ps $request_inputs
 set_input_delay  {*}$clk_outside -min 0   $request_inputs
-set_output_delay {*}$clk_outside -max 542 $request_outputs
+set_output_delay {*}$clk_outside -max $west_ps $request_outputs
 set_output_delay {*}$clk_outside -min 0   $request_outputs
 
 # ===========================================================================
@@ -61,9 +83,9 @@ set_output_delay {*}$clk_outside -min 0   $request_outputs
 set result_inputs  [get_ports {res*_ready}]
 set result_outputs [get_ports {res*_valid res*_data}]
 
-set_input_delay  {*}$clk_outside -max 380 $result_inputs
+set_input_delay  {*}$clk_outside -max $east_ps $result_inputs
 set_input_delay  {*}$clk_outside -min 0   $result_inputs
-set_output_delay {*}$clk_outside -max 380 $result_outputs
+set_output_delay {*}$clk_outside -max $east_ps $result_outputs
 set_output_delay {*}$clk_outside -min 0   $result_outputs
 
 # ===========================================================================
@@ -75,9 +97,9 @@ set axi_inputs  [get_ports {s_axi_awvalid s_axi_awaddr s_axi_wvalid s_axi_wdata 
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp
                             s_axi_arready s_axi_rvalid s_axi_rdata s_axi_rresp}]
 
-set_input_delay  {*}$axi_outside -max 670 $axi_inputs
+set_input_delay  {*}$axi_outside -max $south_ps $axi_inputs
 set_input_delay  {*}$axi_outside -min 0   $axi_inputs
-set_output_delay {*}$axi_outside -max 670 $axi_outputs
+set_output_delay {*}$axi_outside -max $south_ps $axi_outputs
 set_output_delay {*}$axi_outside -min 0   $axi_outputs
 
 # ===========================================================================
@@ -90,14 +112,14 @@ set scan_clk_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_i
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                                  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 
-set_input_delay  {*}$clk_outside -max 417 $scan_clk_inputs
+set_input_delay  {*}$clk_outside -max $other_ps $scan_clk_inputs
 set_input_delay  {*}$clk_outside -min 0   $scan_clk_inputs
-set_output_delay {*}$clk_outside -max 417 $scan_clk_outputs
+set_output_delay {*}$clk_outside -max $other_ps $scan_clk_outputs
 set_output_delay {*}$clk_outside -min 0   $scan_clk_outputs
 
-set_input_delay  {*}$axi_outside -max 417 [get_ports {scan_in[11]}]
+set_input_delay  {*}$axi_outside -max $other_ps [get_ports {scan_in[11]}]
 set_input_delay  {*}$axi_outside -min 0   [get_ports {scan_in[11]}]
-set_output_delay {*}$axi_outside -max 417 [get_ports {scan_out[11]}]
+set_output_delay {*}$axi_outside -max $other_ps [get_ports {scan_out[11]}]
 set_output_delay {*}$axi_outside -min 0   [get_ports {scan_out[11]}]
 
 # ===========================================================================
@@ -107,10 +129,10 @@ set_output_delay {*}$axi_outside -min 0   [get_ports {scan_out[11]}]
 # The core reset is asserted asynchronously and enters a two-stage
 # synchronizer on clk. Its path to the first stage is bounded to one clk
 # cycle and has no hold check.
-set_max_delay 833  -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The register port reset enters its own synchronizer on axi_clk, so its
 # bound is one axi_clk cycle, again with no hold check.
-set_max_delay 1666 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -3,6 +3,25 @@
 # ---------------------------------------------------------------------------
 
 # ===========================================================================
+# Speed grade
+# ===========================================================================
+
+# The 1.2 GHz grade (1200) and the 1.3 GHz grade (1300) share these
+# constraints (plan, section 10). L2MC_GRADE, a Tcl or an environment
+# variable, selects one; there is no default.
+if {[info exists ::L2MC_GRADE]} {
+  set grade $::L2MC_GRADE
+} elseif {[info exists ::env(L2MC_GRADE)]} {
+  set grade $::env(L2MC_GRADE)
+} else {
+  error "L2MC_GRADE is not set: 1200 or 1300"
+}
+
+# The resets keep the functional mode's bounds of one cycle.
+set budgets [dict get {1200 {833 1666} 1300 {769 1538}} $grade]
+lassign $budgets clk_period axi_period
+
+# ===========================================================================
 # Clocks
 # ===========================================================================
 
@@ -75,10 +94,10 @@ set_output_delay {*}$axi_outside -min 0    $axi_outputs
 # The core reset is asserted asynchronously and enters a two-stage
 # synchronizer on clk. Its path to the first stage keeps the functional
 # bound and has no hold check.
-set_max_delay 833  -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The register port reset enters its own synchronizer on axi_clk and keeps
 # the functional bound of one axi_clk cycle, with no hold check.
-set_max_delay 1666 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -3,10 +3,31 @@
 # ---------------------------------------------------------------------------
 
 # ===========================================================================
+# Speed grade
+# ===========================================================================
+
+# The 1.2 GHz grade (1200) and the 1.3 GHz grade (1300) share these
+# constraints (plan, section 10). L2MC_GRADE, a Tcl or an environment
+# variable, selects one; there is no default.
+if {[info exists ::L2MC_GRADE]} {
+  set grade $::L2MC_GRADE
+} elseif {[info exists ::env(L2MC_GRADE)]} {
+  set grade $::env(L2MC_GRADE)
+} else {
+  error "L2MC_GRADE is not set: 1200 or 1300"
+}
+
+# Each port delay below is the 1.2 GHz grade's; at 1.3 GHz it is 64 ps
+# less (trim), so the partition keeps the same time at both grades and the
+# top's side takes the difference (design review, finding S4).
+set clk_period [dict get {1200 833 1300 769} $grade]
+set trim       [expr {833 - $clk_period}]
+
+# ===========================================================================
 # Clocks
 # ===========================================================================
 
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -46,12 +67,12 @@ set clk_outside [at_mean_arrival clk]
 # The top's command register beside the partition drives cmd_valid and
 # takes cmd_ready, sts_done and sts_result within a few gates, so the top
 # keeps half the cycle either way.
-set_input_delay  {*}$clk_outside -max 417 [get_ports cmd_valid]
+set_input_delay  {*}$clk_outside -max [expr {417 - $trim}] [get_ports cmd_valid]
 set_input_delay  {*}$clk_outside -min 0   [get_ports cmd_valid]
 
 set handshake_outputs [get_ports {cmd_ready sts_done sts_result}]
 
-set_output_delay {*}$clk_outside -max 417 $handshake_outputs
+set_output_delay {*}$clk_outside -max [expr {417 - $trim}] $handshake_outputs
 set_output_delay {*}$clk_outside -min 0   $handshake_outputs
 
 # ===========================================================================
@@ -62,7 +83,7 @@ set_output_delay {*}$clk_outside -min 0   $handshake_outputs
 # up to 250 um away below lanes 2 and 3, and are timed as one clk cycle.
 set field_inputs [get_ports {cmd_op cmd_way cmd_mac_update cmd_index cmd_data cmd_inject}]
 
-set_input_delay  {*}$clk_outside -max 583 $field_inputs
+set_input_delay  {*}$clk_outside -max [expr {583 - $trim}] $field_inputs
 set_input_delay  {*}$clk_outside -min 0   $field_inputs
 
 # ===========================================================================
@@ -71,7 +92,7 @@ set_input_delay  {*}$clk_outside -min 0   $field_inputs
 
 # sts_cleared meets the lanes' clear flags in one AND at the core ready
 # register, which the lanes may draw up to 250 um away.
-set_output_delay {*}$clk_outside -max 500 [get_ports sts_cleared]
+set_output_delay {*}$clk_outside -max [expr {500 - $trim}] [get_ports sts_cleared]
 set_output_delay {*}$clk_outside -min 0   [get_ports sts_cleared]
 
 # ===========================================================================
@@ -83,7 +104,7 @@ set_output_delay {*}$clk_outside -min 0   [get_ports sts_cleared]
 # both ends each partition keeps 225 ps, and the flight gets about 360 ps.
 set update_outputs [get_ports {upd_valid upd_target upd_row upd_data}]
 
-set_output_delay {*}$clk_outside -max 583 $update_outputs
+set_output_delay {*}$clk_outside -max [expr {583 - $trim}] $update_outputs
 set_output_delay {*}$clk_outside -min 0   $update_outputs
 
 # ===========================================================================
@@ -92,14 +113,14 @@ set_output_delay {*}$clk_outside -min 0   $update_outputs
 
 # rst_n comes from the top's distribution register, which may stand up to
 # 250 um away. It is registered again at the partition's input.
-set_input_delay  {*}$clk_outside -max 583 [get_ports rst_n]
+set_input_delay  {*}$clk_outside -max [expr {583 - $trim}] [get_ports rst_n]
 set_input_delay  {*}$clk_outside -min 0   [get_ports rst_n]
 
 # ===========================================================================
 # Scan ports
 # ===========================================================================
 
-set_input_delay  {*}$clk_outside -max 417 [get_ports scan_en]
+set_input_delay  {*}$clk_outside -max [expr {417 - $trim}] [get_ports scan_en]
 set_input_delay  {*}$clk_outside -min 0   [get_ports scan_en]
 
 # The chain ports reach the top's scan pins on the north edge over up to
@@ -107,7 +128,7 @@ set_input_delay  {*}$clk_outside -min 0   [get_ports scan_en]
 # 208 ps of the top's 417 ps budget. The top's wire also gives at least
 # 60 ps at FF to the partitions far from the north edge; the top adds hold
 # delay to those near it, so no hold delay stands inside the partition.
-set_input_delay  {*}$clk_outside -max 600 [get_ports scan_in]
+set_input_delay  {*}$clk_outside -max [expr {600 - $trim}] [get_ports scan_in]
 set_input_delay  {*}$clk_outside -min 60  [get_ports scan_in]
-set_output_delay {*}$clk_outside -max 600 [get_ports scan_out]
+set_output_delay {*}$clk_outside -max [expr {600 - $trim}] [get_ports scan_out]
 set_output_delay {*}$clk_outside -min 0   [get_ports scan_out]

@@ -1,11 +1,11 @@
 # ---------------------------------------------------------------------------
-# l2mc.toml : top level sign-off configuration
+# l2mc.toml : top level sign-off configuration, 1.2 GHz grade
 # ---------------------------------------------------------------------------
 
 # The drop analysis feeds the top from points on its M9 straps every 50 um,
 # as the chip's bumps would (signoff/l2mc_power.toml, generated from the
 # routed DEF by scripts/power_sources.py).
-include = ["signoff/l2mc.limits.toml", "signoff/l2mc_power.toml", "signoff/l2mc_common.toml"]
+include = ["signoff/l2mc.limits.toml", "signoff/l2mc_grade_1200.toml", "signoff/l2mc_power.toml", "signoff/l2mc_common.toml"]
 design  = "design.json"
 
 [vars]

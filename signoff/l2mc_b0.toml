@@ -1,11 +1,11 @@
 # ---------------------------------------------------------------------------
-# l2mc_b0.toml : top level sign-off configuration, revision B0
+# l2mc_b0.toml : top level sign-off configuration, revision B0, 1.2 GHz grade
 # ---------------------------------------------------------------------------
 
 # B0 is A0's routed top with the insert failure flag made from spare cells
 # by a metal-only ECO, read with the B0 lane's views. The update partition
 # is the same in both revisions.
-include = ["signoff/l2mc.limits.toml", "signoff/l2mc_power.toml", "signoff/l2mc_common.toml"]
+include = ["signoff/l2mc.limits.toml", "signoff/l2mc_grade_1200.toml", "signoff/l2mc_power.toml", "signoff/l2mc_common.toml"]
 name    = "l2mc-b0"
 design  = "build/b0/design.json"
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# l2mc_common.toml : top modes, crossings and scan, both revisions
+# l2mc_common.toml : top crossings and scan, both revisions and grades
 # ---------------------------------------------------------------------------
 
 # axi_clk is clk divided by two outside the block, edge-aligned with it.
@@ -7,18 +7,6 @@ related_clocks = [["clk", "axi_clk"]]
 
 [routing]
 top_supply_layer = "M9"
-
-# ===========================================================================
-# Modes
-# ===========================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/l2mc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/l2mc_shift.sdc"]
 
 # ===========================================================================
 # Resets

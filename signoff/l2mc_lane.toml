@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# l2mc_lane.toml : lane partition sign-off configuration
+# l2mc_lane.toml : lane partition sign-off configuration, 1.2 GHz grade
 # ---------------------------------------------------------------------------
 
-include = ["signoff/l2mc_lane.limits.toml", "signoff/l2mc_lane_common.toml"]
+include = ["signoff/l2mc_lane.limits.toml", "signoff/l2mc_lane_grade_1200.toml", "signoff/l2mc_lane_common.toml"]
 design  = "designs/l2mc_lane.json"
 
 [vars]

@@ -1,11 +1,11 @@
 # ---------------------------------------------------------------------------
-# l2mc_lane_b0.toml : lane partition sign-off configuration, revision B0
+# l2mc_lane_b0.toml : lane partition sign-off configuration, revision B0, 1.2 GHz grade
 # ---------------------------------------------------------------------------
 
 # B0 is A0's routed lane with the merge change made from spare cells by a
 # metal-only ECO. It is judged against A0's routed layout and the patched
 # sources (make b0-sources).
-include = ["signoff/l2mc_lane.limits.toml", "signoff/l2mc_lane_common.toml"]
+include = ["signoff/l2mc_lane.limits.toml", "signoff/l2mc_lane_grade_1200.toml", "signoff/l2mc_lane_common.toml"]
 name    = "l2mc_lane-b0"
 design  = "build/b0/l2mc_lane.json"
 

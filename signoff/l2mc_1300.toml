@@ -1,0 +1,45 @@
+# ---------------------------------------------------------------------------
+# l2mc_1300.toml : top level sign-off configuration, 1.3 GHz grade
+# ---------------------------------------------------------------------------
+
+# The drop analysis feeds the top from points on its M9 straps every 50 um,
+# as the chip's bumps would (signoff/l2mc_power.toml, generated from the
+# routed DEF by scripts/power_sources.py).
+include = ["signoff/l2mc_1300.limits.toml", "signoff/l2mc_grade_1300.toml", "signoff/l2mc_power.toml", "signoff/l2mc_common.toml"]
+design  = "design.json"
+
+[vars]
+build  = "build/flow/l2mc"
+lane   = "build/flow/l2mc_lane"
+update = "build/flow/l2mc_update"
+
+[files]
+synth = "$build/synth/l2mc.v"
+def   = "$build/views/l2mc.def"
+gds   = "$build/views/l2mc.gds"
+
+# ===========================================================================
+# Partitions and macros
+# ===========================================================================
+
+[[macro]]
+name = "l2mc_lane"
+lef  = "$lane/views/l2mc_lane.lef"
+gds  = "$lane/views/l2mc_lane.gds"
+lib  = { slow = "$lane/views/l2mc_lane_slow.lib", typical = "$lane/views/l2mc_lane_typical.lib", fast = "$lane/views/l2mc_lane_fast.lib" }
+
+[[macro]]
+name = "l2mc_update"
+lef  = "$update/views/l2mc_update.lef"
+gds  = "$update/views/l2mc_update.gds"
+lib  = { slow = "$update/views/l2mc_update_slow.lib", typical = "$update/views/l2mc_update_typical.lib", fast = "$update/views/l2mc_update_fast.lib" }
+
+# The SRAMs stand inside the partitions.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"

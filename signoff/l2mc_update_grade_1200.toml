@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------------------
+# l2mc_update_grade_1200.toml : update partition modes and port budgets at the 1.2 GHz grade
+# ---------------------------------------------------------------------------
+
+# One set of constraints serves both grades; L2MC_GRADE selects the
+# periods and port budgets in them.
+[[mode]]
+name = "func"
+sdc  = ["constraints/l2mc_update_func.sdc"]
+vars = { L2MC_GRADE = "1200" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/l2mc_update_shift.sdc"]
+vars = { L2MC_GRADE = "1200" }
+
+# ===========================================================================
+# Port budgets
+# ===========================================================================
+
+# Functional port budgets.
+
+# Every port is a register output or input inside the partition. The write
+# slot broadcast, the command fields from the register port and the reset
+# cross up to 250 um of the top and leave the partition 225 ps.
+[[timing.port]]
+name      = ["upd_*", "cmd_op", "cmd_way", "cmd_mac_update", "cmd_index", "cmd_data", "cmd_inject", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.583]
+output_ns = [0.0, 0.583]
+
+# The clear flag crosses up to 250 um into one gate at the top, and leaves
+# the partition 308 ps.
+[[timing.port]]
+name      = ["sts_cleared"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# The command handshake ends at the top's command register beside the
+# partition.
+[[timing.port]]
+name      = ["cmd_valid", "cmd_ready", "sts_done", "sts_result"]
+modes     = ["func"]
+input_ns  = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+
+# The chain ports run to the top's scan pins on the north edge, up to 440 um
+# away, whose wire takes about 185 ps of the top's 417 ps at SS: the
+# partition keeps the rest. That wire gives the farther partitions at least
+# 60 ps at FF, and the top adds hold delay for the nearer ones.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.060, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.417]
+output_ns = [0.0, 0.417]
