@@ -74,22 +74,25 @@ handoff: layout
 # whose runs read theirs, then the project's own checks on both revisions.
 # Each failure is counted and the target fails at the end.
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
-SIGNOFF_PARTITIONS := l2mc_lane l2mc_update l2mc_lane_b0
-SIGNOFF_TOPS       := l2mc l2mc_b0
+SIGNOFF_PARTITIONS := l2mc_lane l2mc_update l2mc_lane_b0 l2mc_lane_1300 l2mc_update_1300 l2mc_lane_1300_b0
+SIGNOFF_TOPS       := l2mc l2mc_b0 l2mc_1300 l2mc_1300_b0
 SIGNOFF_CONFIGS    := $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)
-OWN_CHECKS_A0      := port-latency-l2mc_lane port-latency-l2mc_update flat-timing timing-match-l2mc top-drop scan-flush reset-check vt-share spare-cells \
+# Checks that the grade changes run at both grades: the plain target at
+# 1.3 GHz, the one ending in -1200 at 1.2 GHz.
+OWN_CHECKS_A0      := port-latency-l2mc_lane port-latency-l2mc_update flat-timing flat-timing-1200 \
+                      timing-match-l2mc timing-match-l2mc-1200 top-drop top-drop-1200 scan-flush reset-check vt-share spare-cells \
                       check-l2mc_lane check-l2mc_update check-l2mc placement-checks test-layout
 OWN_CHECKS_B0      := equivalence-b0-l2mc_lane equivalence-b0-l2mc eco-report-l2mc_lane eco-report-l2mc \
-                      flat-timing-b0 top-drop-b0 scan-flush-b0 reset-check-b0 vt-share-b0 spare-cells-b0 \
-                      placement-checks-b0 layer-compare test-layout-checks
+                      eco-report-l2mc_lane-1200 eco-report-l2mc-1200 flat-timing-b0 flat-timing-b0-1200 top-drop-b0 top-drop-b0-1200 \
+                      scan-flush-b0 reset-check-b0 vt-share-b0 spare-cells-b0 placement-checks-b0 layer-compare test-layout-checks
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS)
 
 signoff: layout
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j3 $(addprefix signoff-,$(SIGNOFF_PARTITIONS)) || status=1; \
-	$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(SIGNOFF_TOPS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j6 $(addprefix signoff-,$(SIGNOFF_PARTITIONS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j4 $(addprefix signoff-,$(SIGNOFF_TOPS)) || status=1; \
 	for check in $(OWN_CHECKS_A0) $(OWN_CHECKS_B0); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \

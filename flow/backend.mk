@@ -24,16 +24,18 @@ views_dir            = $(FLOW_BUILD)/$(1)/views
 # B0 reserve: the metal-only B0 changes put spare gates of 90 to 140 ps at
 # SS into the lanes' merge stage, so the flow copy asks 215 ps more of its
 # paths into the result queue than the clock does (200 ps, and 15 ps for
-# what flat timing reads worse than the block alone); the views' copy and
-# sign-off's constraints leave it out.
-FLOW_RESERVE_l2mc_lane = set_max_delay 618 \
+# what flat timing reads worse than the block alone) at the grade it builds
+# at, 554 ps at 1.3 GHz; the views' copy and sign-off's constraints leave it
+# out.
+FLOW_CLOCK_PERIOD     = $(if $(filter 1200,$(L2MC_GRADE)),833,769)
+FLOW_RESERVE_l2mc_lane = set_max_delay $(shell expr $(FLOW_CLOCK_PERIOD) - 215) \
   -from [get_cells {u_merge.group_mask* u_merge.use_group* u_merge.merge_base* u_merge.merge_aliased*}] \
   -to [get_cells {u_queue.g_entry*}]
 
 define backend_constraints
-$(call SDC_FLOW,$(1)): $(call SDC_FUNC,$(1)) $(FLOW_ROOT)/flow/backend.mk
+$(call SDC_FLOW,$(1)): $(call SDC_FUNC,$(1)) $(FLOW_ROOT)/flow/backend.mk FORCE
 	@mkdir -p $$(dir $$@)
-	sed -e 's/^\([[:space:]]*set_case_analysis[[:space:]].*scan_en.*\)$$$$/# flow copy: scan_en left free/' $$< > $$@.new
+	{ $(SDC_GRADE_LINES) echo ''; sed -e 's/^\([[:space:]]*set_case_analysis[[:space:]].*scan_en.*\)$$$$/# flow copy: scan_en left free/' $$<; } > $$@.new
 	@! grep -q '^[[:space:]]*set_case_analysis.*scan_en' $$@.new
 	$(if $(FLOW_RESERVE_$(1)),@{ echo ''; echo '# flow copy: B0 reserve of 215 ps more than the clock asks'; \
 	  echo '$(FLOW_RESERVE_$(1)) ;# flow copy: B0 reserve'; } >> $$@.new)

@@ -200,14 +200,19 @@ eco-report-$(1): $(call b0_results_dir,$(1))/6_final.gds
 	  libs='$(call ECO_REPORT_LIBS_$(1),slow)'; test $$$$corner = fast && libs='$(call ECO_REPORT_LIBS_$(1),fast)'; \
 	  cd $(call b0_dir,$(1)) && REPORT_LIBS="$$$$libs" REPORT_ODB=$(call b0_results_dir,$(1))/6_final.odb \
 	    REPORT_SPEF=$(call b0_results_dir,$(1))/6_final.spef REPORT_SDC=$(call SDC_FUNC,$(1)) \
-	    REPORT_CORNER=$$$$corner REPORT_FILE=$(call b0_dir,$(1))/eco_$$$$corner.rpt \
-	    $(PNR_EXE) -exit $(FLOW_SCRIPTS)/eco_report.tcl > $(call b0_dir,$(1))/eco_$$$$corner.log 2>&1 || \
-	    { tail -5 $(call b0_dir,$(1))/eco_$$$$corner.log; exit 1; }; \
-	  grep -h "^eco_report:" $(call b0_dir,$(1))/eco_$$$$corner.log; \
+	    REPORT_CORNER=$$$$corner REPORT_FILE=$(call b0_dir,$(1))/eco_$$$$corner$(top_report_tag).rpt \
+	    $(PNR_EXE) -exit $(FLOW_SCRIPTS)/eco_report.tcl > $(call b0_dir,$(1))/eco_$$$$corner$(top_report_tag).log 2>&1 || \
+	    { tail -5 $(call b0_dir,$(1))/eco_$$$$corner$(top_report_tag).log; exit 1; }; \
+	  grep -h "^eco_report:" $(call b0_dir,$(1))/eco_$$$$corner$(top_report_tag).log; \
 	done
 endef
 
 $(foreach level,l2mc_lane l2mc,$(eval $(call eco_report_rules,$(level))))
+
+# the changed paths at the 1.2 GHz grade too
+.PHONY: eco-report-l2mc_lane-1200 eco-report-l2mc-1200
+eco-report-l2mc_lane-1200 eco-report-l2mc-1200:
+	$(MAKE) --no-print-directory $(@:-1200=) L2MC_GRADE=1200
 
 # ===========================================================================
 # B0 own checks
@@ -215,16 +220,19 @@ $(foreach level,l2mc_lane l2mc,$(eval $(call eco_report_rules,$(level))))
 
 # The A0 checks, run again on B0's layouts and sign-off runs. The update
 # partition is A0's in both revisions.
-B0_RUNS := TOP_RUN=l2mc-b0 LANE_RUN=l2mc_lane-b0
+B0_RUNS = TOP_RUN=$(TOP_LEVEL)$(grade_tag)-b0 LANE_RUN=l2mc_lane$(grade_tag)-b0
 
-.PHONY: flat-timing-b0 top-drop-b0 scan-flush-b0 reset-check-b0 vt-share-b0 spare-cells-b0
+.PHONY: flat-timing-b0 top-drop-b0 scan-flush-b0 reset-check-b0 vt-share-b0 spare-cells-b0 flat-timing-b0-1200 top-drop-b0-1200
 # B0's changes spend the setup reserve that A0 kept for them: on B0 the
 # changed paths are reported and need only non-negative slack.
 flat-timing-b0:
-	$(MAKE) --no-print-directory flat-timing $(B0_RUNS) FLAT_OUT=$(call b0_dir,l2mc) FLAT_RESERVE=0
+	$(MAKE) --no-print-directory flat-timing $(B0_RUNS) FLAT_OUT=$(call b0_dir,l2mc)/grade_$(L2MC_GRADE) FLAT_RESERVE=0
 
 top-drop-b0:
 	$(MAKE) --no-print-directory top-drop $(B0_RUNS)
+
+flat-timing-b0-1200 top-drop-b0-1200:
+	$(MAKE) --no-print-directory $(@:-1200=) L2MC_GRADE=1200
 
 scan-flush-b0:
 	$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_BUILD=$(B0_DIR)/scan_flush \

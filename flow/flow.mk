@@ -55,6 +55,13 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call trial_constraints,$(level))))
 
+# The top's flow reads its functional constraints with the grade set in
+# them (the partitions' flow copies are made in backend.mk).
+$(call SDC_GRADE,l2mc): $(call SDC_FUNC,l2mc) FORCE
+	@mkdir -p $(dir $@)
+	@{ $(SDC_GRADE_LINES) echo ''; cat $<; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # ===========================================================================
 # Placement of a partition
 # ===========================================================================

@@ -17,6 +17,15 @@ LIB_NLDM           := $(ASAP7_DIR)/lib/NLDM
 NUM_CORES          ?= 4
 
 # ===========================================================================
+# Speed grade
+# ===========================================================================
+
+# The constraints serve the 1.2 GHz grade (1200) and the 1.3 GHz grade
+# (1300), selected by L2MC_GRADE. The flow builds at 1.3 GHz; sign-off
+# judges each layout at both grades (its configurations set the grade).
+export L2MC_GRADE  ?= 1300
+
+# ===========================================================================
 # Levels
 # ===========================================================================
 
@@ -50,7 +59,12 @@ LEVEL_SDC          = $(if $(wildcard $(call SDC_FUNC,$(1))),$(call SDC_LAYOUT,$(
 # scan_en left free, so that repair sees the shift paths' hold too
 # (flow/backend.mk writes it).
 SDC_FLOW           = $(FLOW_BUILD)/$(1)/flow_func.sdc
-SDC_LAYOUT         = $(if $(filter $(1),$(FLOW_PLACED_LEVELS)),$(call SDC_FLOW,$(1)),$(call SDC_FUNC,$(1)))
+# the top's constraints with the grade that the flow builds at set in them
+SDC_GRADE          = $(FLOW_BUILD)/$(1)/grade_func.sdc
+# the first lines of each copy that the flow reads: a copy names its grade,
+# so that a stage is redone when the grade changes
+SDC_GRADE_LINES    = echo '\# flow copy: the grade that the flow builds at'; echo 'set ::L2MC_GRADE $(L2MC_GRADE)';
+SDC_LAYOUT         = $(if $(filter $(1),$(FLOW_PLACED_LEVELS)),$(call SDC_FLOW,$(1)),$(call SDC_GRADE,$(1)))
 
 # ===========================================================================
 # Libraries

@@ -171,16 +171,16 @@ TOP_VIEWS_SDC   := $(TOP_DIR)/views_func.sdc
 TOP_VIEWS       := $(TOP_DIR)/views
 TOP_CORNERS     := slow typical fast
 
-# scan_en, free here, would be timed as a clk input of one 833 ps cycle,
+# scan_en, free here, would be timed as a clk input of one clk cycle,
 # which no mode asks for: sign-off holds it constant in both modes, and it
 # changes only between shifts of the 10 ns shift clock. The copy gives it
 # 12 cycles of the capturing clock for setup, and keeps its hold check
 # where it was (-end on both, as axi_clk captures it too). The status read
 # path keeps the B0 reserve as the lanes' merge stage does (backend.mk):
 # the flow asks it for 215 ps more than its one clk cycle.
-$(TOP_FLOW_SDC): $(call SDC_FUNC,$(TOP_LEVEL)) $(FLOW_ROOT)/flow/top.mk
+$(TOP_FLOW_SDC): $(call SDC_FUNC,$(TOP_LEVEL)) $(FLOW_ROOT)/flow/top.mk FORCE
 	@mkdir -p $(dir $@)
-	sed -e 's/^\([[:space:]]*set_case_analysis[[:space:]].*scan_en.*\)$$/# flow copy: scan_en left free/' $< > $@.new
+	{ $(SDC_GRADE_LINES) echo ''; sed -e 's/^\([[:space:]]*set_case_analysis[[:space:]].*scan_en.*\)$$/# flow copy: scan_en left free/' $<; } > $@.new
 	@! grep -q '^[[:space:]]*set_case_analysis.*scan_en' $@.new
 	@{ echo ''; \
 	   echo '# flow copy: scan_en changes only between shifts, 10 ns apart'; \
@@ -188,11 +188,11 @@ $(TOP_FLOW_SDC): $(call SDC_FUNC,$(TOP_LEVEL)) $(FLOW_ROOT)/flow/top.mk
 	   echo 'set_multicycle_path -hold -end 11 -from [get_ports scan_en]'; \
 	   echo ''; \
 	   echo '# flow copy: B0 reserve, 215 ps more than the clocks ask of the status read path'; \
-	   echo 'set_max_delay 618 -from [get_cells {u_axi_regs.status_result* u_command.active* u_command.result*}] -to [get_cells {u_axi_regs.s_axi_rdata*}] ;# flow copy: B0 reserve'; } >> $@.new
+	   echo 'set_max_delay $(shell expr $(FLOW_CLOCK_PERIOD) - 215) -from [get_cells {u_axi_regs.status_result* u_command.active* u_command.result*}] -to [get_cells {u_axi_regs.s_axi_rdata*}] ;# flow copy: B0 reserve'; } >> $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(TOP_VIEWS_SDC): $(call SDC_FUNC,$(TOP_LEVEL))
-	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@.new
+$(TOP_VIEWS_SDC): $(call SDC_FUNC,$(TOP_LEVEL)) FORCE
+	{ $(SDC_GRADE_LINES) echo ''; sed -e '/^[[:space:]]*set_driving_cell/d' $<; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # ===========================================================================
@@ -282,7 +282,8 @@ views-top-l2mc: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(TOP_LEVEL)_$(corn
 # Routed top: reports, picture and flat timing
 # ===========================================================================
 
-.PHONY: report-routed-l2mc timing-match-l2mc picture-routed-l2mc flat-timing power-sources top-drop
+.PHONY: report-routed-l2mc timing-match-l2mc picture-routed-l2mc flat-timing slack-classes power-sources top-drop \
+        flat-timing-1200 timing-match-l2mc-1200 top-drop-1200
 
 # Feed points of the top's drop analysis on its M9 straps, written into the
 # sign-off configuration (committed, so that a stale file shows as feed
@@ -300,6 +301,8 @@ TOP_FINAL_LEFS   = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_PARTITION_LEFS)
 TOP_FINAL_SPEF   = $(TOP_DIR)/6_final_rc.spef
 top_report_final = $(filter 6_final,$(TOP_REPORT_STAGE))
+# the flow builds at 1300; its final layout is also reported at 1200
+top_report_tag   = $(if $(filter 1200,$(L2MC_GRADE)),_1200)
 
 $(TOP_FINAL_SPEF): $(TOP_RESULTS)/6_final.def $(FLOW_SCRIPTS)/rc_extract.tcl
 	cd $(TOP_DIR) && RC_LEFS='$(TOP_FINAL_LEFS)' RC_DEF=$(TOP_RESULTS)/6_final.def RC_SPEF=$@ \
@@ -314,17 +317,17 @@ report-routed-l2mc: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb $(if $(top_report_fin
 	    SDC=$(call SDC_FUNC,$(TOP_LEVEL)) CORNER=$$corner LIBS="$$libs" PLATFORM_DIR=$(ASAP7_DIR) \
 	    SPEF=$(if $(top_report_final),$(TOP_FINAL_SPEF)) \
 	    DEF=$(if $(top_report_final),$(TOP_RESULTS)/6_final.def) LEFS='$(TOP_FINAL_LEFS)' \
-	    REPORT=$(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.rpt \
+	    REPORT=$(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner$(top_report_tag).rpt \
 	    $(if $(top_report_final),$(RC_EXE) -no_splash -no_init,$(PNR_EXE)) -exit $(FLOW_SCRIPTS)/top_stage_report.tcl \
-	    > $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.log 2>&1 || \
-	    { tail -5 $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.log; exit 1; }; \
-	  sed -n '1,/^Worst paths/p' $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner.rpt; \
+	    > $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner$(top_report_tag).log 2>&1 || \
+	    { tail -5 $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner$(top_report_tag).log; exit 1; }; \
+	  sed -n '1,/^Worst paths/p' $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner$(top_report_tag).rpt; \
 	done
 
 # The final report's figures against sign-off's run of the same layout.
 timing-match-l2mc: report-routed-l2mc
-	python3 $(FLOW_ROOT)/scripts/timing_match.py --signoff $(SIGNOFF_OUT)/$(TOP_LEVEL)/report.json \
-	  slow=$(TOP_DIR)/6_final_slow.rpt fast=$(TOP_DIR)/6_final_fast.rpt
+	python3 $(FLOW_ROOT)/scripts/timing_match.py --signoff $(SIGNOFF_OUT)/$(TOP_RUN)/report.json \
+	  slow=$(TOP_DIR)/6_final_slow$(top_report_tag).rpt fast=$(TOP_DIR)/6_final_fast$(top_report_tag).rpt
 
 picture-routed-l2mc: $(TOP_RESULTS)/6_final.gds
 	cd $(TOP_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def \
@@ -337,30 +340,63 @@ picture-routed-l2mc: $(TOP_RESULTS)/6_final.gds
 # Sign-off's extraction is the one that judges, and the router's own read
 # 6.5% more capacitance on the top.
 STA_EXE      ?= sta
-FLAT_OUT     ?= $(TOP_DIR)
 SIGNOFF_OUT  ?= $(FLOW_ROOT)/build/signoff
+# Sign-off's runs of each level at the grade that L2MC_GRADE names (1300 by
+# default, 1200 for the 1.2 GHz grade's checks): each own check that the
+# grade changes runs once at each grade.
+grade_tag     = $(if $(filter 1200,$(L2MC_GRADE)),,_$(L2MC_GRADE))
+FLAT_OUT     ?= $(TOP_DIR)/grade_$(L2MC_GRADE)
 # The runs' names: B0 sets the top's and the lane's (eco.mk).
-TOP_RUN      ?= $(TOP_LEVEL)
-LANE_RUN     ?= l2mc_lane
-UPDATE_RUN   ?= l2mc_update
+TOP_RUN      ?= $(TOP_LEVEL)$(grade_tag)
+LANE_RUN     ?= l2mc_lane$(grade_tag)
+UPDATE_RUN   ?= l2mc_update$(grade_tag)
 FLAT_NETLISTS = $(foreach run,$(TOP_RUN) $(LANE_RUN) $(UPDATE_RUN),$(SIGNOFF_OUT)/$(run)/layout/final.v)
 flat_spefs    = u_lane0=$(SIGNOFF_OUT)/$(LANE_RUN)/parasitics/$(1).spef u_lane1=$(SIGNOFF_OUT)/$(LANE_RUN)/parasitics/$(1).spef \
                 u_lane2=$(SIGNOFF_OUT)/$(LANE_RUN)/parasitics/$(1).spef u_lane3=$(SIGNOFF_OUT)/$(LANE_RUN)/parasitics/$(1).spef \
                 u_update=$(SIGNOFF_OUT)/$(UPDATE_RUN)/parasitics/$(1).spef
 # set on the command line, FLAT_SPEFS serves both corners (the check's tests)
 FLAT_SPEFS   ?=
-# setup slack that A0 keeps on the paths of the B0 changes (B0 sets 0)
-FLAT_RESERVE ?= 200
+# setup slack that A0 keeps on the paths of the B0 changes: 200 ps at
+# 769 ps, 264 ps at 833 ps (B0 sets 0)
+FLAT_RESERVE ?= $(if $(filter 1200,$(L2MC_GRADE)),264,200)
 flat-timing:
-	@failed=0; for corner in slow fast; do \
+	@mkdir -p $(FLAT_OUT); failed=0; for corner in slow fast; do \
 	  libs='$(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS)'; spef=SS; spefs='$(or $(FLAT_SPEFS),$(call flat_spefs,SS))'; \
 	  test $$corner = fast && { libs='$(call cell_libs,RVT LVT SLVT,FF) $(MACRO_LIBS)'; spef=FF; spefs='$(or $(FLAT_SPEFS),$(call flat_spefs,FF))'; }; \
 	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP=$(TOP_LEVEL) FLAT_NETLISTS='$(FLAT_NETLISTS)' \
 	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(TOP_RUN)/parasitics/$$spef.spef FLAT_SPEFS="$$spefs" \
 	    FLAT_SDC=$(call SDC_FUNC,$(TOP_LEVEL)) FLAT_RESERVE_PS=$(FLAT_RESERVE) FLAT_REPORT=$(FLAT_OUT)/flat_timing_$$corner.rpt \
+	    FLAT_ENDPOINTS=$(FLAT_OUT)/flat_endpoints_$$corner.csv \
+	    FLAT_PORT_ROWS=$(FLAT_OUT)/flat_west_ports_$$corner.csv \
 	    $(STA_EXE) -no_splash -exit $(FLOW_ROOT)/scripts/flat_timing.tcl > $(FLAT_OUT)/flat_timing_$$corner.log 2>&1 || failed=1; \
 	  grep "^flat_timing:" $(FLAT_OUT)/flat_timing_$$corner.log || tail -5 $(FLAT_OUT)/flat_timing_$$corner.log; \
 	done; exit $$failed
+
+# Failing endpoints of the partitions alone (their sign-off netlists,
+# parasitics and constraints) and of the flat block (flat-timing's rows),
+# grouped by class at SS setup and FF hold: the measurement of a grade on
+# a layout. Run flat-timing first with the same FLAT_OUT.
+SLACK_OUT ?= $(FLAT_OUT)
+slack-classes:
+	@mkdir -p $(SLACK_OUT); failed=0; \
+	for item in $(LANE_RUN):l2mc_lane:lane $(UPDATE_RUN):l2mc_update:update; do \
+	  run=$${item%%:*}; rest=$${item#*:}; level=$${rest%%:*}; label=$${rest#*:}; \
+	  for check in max min; do \
+	    libs='$(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS)'; spef=SS; \
+	    test $$check = min && { libs='$(call cell_libs,RVT LVT SLVT,FF) $(MACRO_LIBS)'; spef=FF; }; \
+	    ES_CHECK=$$check ES_LIBS="$$libs" ES_NETLIST=$(SIGNOFF_OUT)/$$run/layout/final.v ES_TOP=$$level \
+	      ES_SPEF=$(SIGNOFF_OUT)/$$run/parasitics/$$spef.spef ES_SDC=$(FLOW_ROOT)/constraints/$${level}_func.sdc \
+	      ES_OUT=$(SLACK_OUT)/$${label}_$$check.csv \
+	      $(STA_EXE) -no_splash -exit $(FLOW_ROOT)/scripts/endpoint_slack.tcl > $(SLACK_OUT)/$${label}_$$check.log 2>&1 || failed=1; \
+	    grep "^endpoint_slack:" $(SLACK_OUT)/$${label}_$$check.log || tail -5 $(SLACK_OUT)/$${label}_$$check.log; \
+	  done; \
+	done; \
+	python3 $(FLOW_ROOT)/scripts/slack_classes.py \
+	  --table lane_setup=$(SLACK_OUT)/lane_max.csv --table lane_hold=$(SLACK_OUT)/lane_min.csv \
+	  --table update_setup=$(SLACK_OUT)/update_max.csv --table update_hold=$(SLACK_OUT)/update_min.csv \
+	  --table flat_setup=$(FLAT_OUT)/flat_endpoints_slow.csv --table flat_hold=$(FLAT_OUT)/flat_endpoints_fast.csv \
+	  | tee $(SLACK_OUT)/slack_classes.txt || failed=1; \
+	exit $$failed
 
 # Static drop of the top's grid from its feed points down to its rails, with
 # each partition's current spread over the vias on its supply pins: it
@@ -379,3 +415,7 @@ top-drop:
 	    --blocks $(foreach run,$(LANE_RUN) $(UPDATE_RUN),$(SIGNOFF_OUT)/$(run)/report.json) \
 	    --sources $(FLOW_ROOT)/signoff/l2mc_power.toml --net $$net || failed=1; \
 	done; exit $$failed
+
+# The same checks at the 1.2 GHz grade, on sign-off's runs of that grade.
+flat-timing-1200 timing-match-l2mc-1200 top-drop-1200:
+	$(MAKE) --no-print-directory $(@:-1200=) L2MC_GRADE=1200

@@ -5,7 +5,8 @@
 
 # The partitions are judged on the DEF that CI placed, and the top on its
 # synthesized netlist, since CI does not place it. EARLY_OUT moves the
-# reports, and each level writes to a folder of its own below it.
+# reports, and each level writes to a folder of its own below it. The flow
+# builds at the 1.3 GHz grade, so its configurations judge the placement.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -24,8 +25,8 @@ early() {
   signoff run "signoff/$level.toml" --early "$input" --out "$out/$level" || status=1
 }
 
-early l2mc_lane   build/flow/l2mc_lane/placed.def
-early l2mc_update build/flow/l2mc_update/placed.def
-early l2mc        build/flow/l2mc/synth/l2mc.v
+early l2mc_lane_1300   build/flow/l2mc_lane/placed.def
+early l2mc_update_1300 build/flow/l2mc_update/placed.def
+early l2mc_1300        build/flow/l2mc/synth/l2mc.v
 
 exit $status
