@@ -186,6 +186,22 @@ close $report
 report_checks -path_delay $check -group_path_count 10 -format end >> $::env(FLAT_REPORT)
 report_checks -path_delay $check -group_path_count 3 -fields {cap slew fanout} -digits 1 >> $::env(FLAT_REPORT)
 
+# every endpoint below zero, for scripts/slack_classes.py
+if { [info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne "" } {
+  source [file join [file dirname [info script]] endpoint_rows.tcl]
+  write_endpoint_rows $check 0.0 $::env(FLAT_ENDPOINTS)
+}
+
+# each west request port's register, its clock latency and its slack
+if { [info exists ::env(FLAT_PORT_ROWS)] && $::env(FLAT_PORT_ROWS) ne "" } {
+  source [file join [file dirname [info script]] endpoint_rows.tcl]
+  write_port_rows $check {req*} [::clock_arrival::latencies] $::env(FLAT_PORT_ROWS)
+  report_checks -from [get_ports -quiet {req*}] -path_delay $check -format full_clock_expanded \
+    -fields {fanout} -digits 1 >> $::env(FLAT_REPORT)
+  report_checks -to [get_ports -quiet {req*}] -path_delay $check -format full_clock_expanded \
+    -fields {fanout} -digits 1 >> $::env(FLAT_REPORT)
+}
+
 puts [format "flat_timing: %s %s worst %.1f ps, total %.1f ps, %d unannotated nets" \
   $corner $label $worst $total $unannotated]
 
