@@ -326,6 +326,43 @@ proc eco_pin_of { cell pin } {
   return [get_pins [string map {[ \\[ ] \\]} $cell]/$pin]
 }
 
+# A leaf's clock and gating: the clock port its tree comes from and the
+# clock gates on the way, found by walking up from the net through its
+# buffers, inverters and gates. A register may only move to a leaf with the
+# same signature: another clock, or a gate that the register's own leaf
+# does not pass, would change its function.
+proc eco_clock_signature { net } {
+  set gates {}
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gates]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      lappend gates [$driver getName]
+      set input [$driver findITerm CLK]
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set input [$driver findITerm A]
+    } else {
+      return {}
+    }
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
 proc eco_leaf_nets {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -336,7 +373,7 @@ proc eco_leaf_nets {} {
       expr { [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue] }
     }]
     if { [llength $sinks] > 0 } {
-      lappend leaves [list $net [lindex $sinks 0]]
+      lappend leaves [list $net [lindex $sinks 0] [eco_clock_signature $net]]
     }
   }
   return $leaves
@@ -370,13 +407,17 @@ proc eco_clock_moves { short tight } {
       }
     }
 
-    # leaves by distance, nearest first
+    # leaves of the same clock and gating, by distance, nearest first
+    set signature [eco_clock_signature $current]
+    if { $signature eq "" } {
+      error "top_route_eco: the clock of $cell does not trace back to a clock port"
+    }
     set near {}
     foreach leaf $leaves {
-      lassign $leaf net sink
+      lassign $leaf net sink leaf_signature
       lassign [[$sink getInst] getLocation] sx sy
       set distance [expr { hypot($sx - $x, $sy - $y) / $units }]
-      if { $net ne $current && $distance <= 30.0 } {
+      if { $net ne $current && $leaf_signature eq $signature && $distance <= 30.0 } {
         lappend near [list $distance $net]
       }
     }
