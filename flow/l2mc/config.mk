@@ -90,6 +90,13 @@ export TOP_FLOW_SDC          ?=
 # the read data register missed by 11.5 ps.
 export TOP_AXI_EARLY          = 0
 
+# The west request registers' own tree is delayed at this stage until they
+# stand this much ahead of the top's mean latency at SS, in ps
+# (top_cts_repair.tcl): their ports' window widens by about 0.4 ps for each
+# (run 016), and the clock check holds port registers within 5% of the
+# period (38 ps at 769 ps) of the mean.
+export TOP_WEST_EARLY         = 25
+
 # ===========================================================================
 # Routing
 # ===========================================================================

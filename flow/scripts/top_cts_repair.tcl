@@ -5,6 +5,62 @@
 set block [ord::get_db_block]
 
 # ===========================================================================
+# Partition trunk
+# ===========================================================================
+
+# The partitions' clock pins left the net before the tree (top_pre_cts.tcl).
+# They hang on a trunk of their own: a root buffer beside the clock port and
+# a tree built on its net alone, which the models' insertion delays balance
+# against each other. The partitions' registers then come about 70 ps after
+# the top's (placement estimate), whose tree is some 130 ps shorter than
+# one balanced to the partitions.
+if { ![info exists ::partition_clock_pins] || [llength $::partition_clock_pins] != 5 } {
+  error "top_cts_repair: the partition clock pins were not taken off the tree"
+}
+set units     [expr { double([$block getDbUnitsPerMicron]) }]
+set clock_net [[$block findBTerm clk] getNet]
+set clock_box [[$block findBTerm clk] getBBox]
+set trunk     [odb::dbNet_create $block partition_clock]
+$trunk setSigType CLOCK
+set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] partition_clock_root]
+$trunk_root setLocation [expr { [[$block getCoreArea] xMin] + round(1.0 * $units) }] [$clock_box yMin]
+$trunk_root setPlacementStatus PLACED
+[$trunk_root findITerm A] connect $clock_net
+[$trunk_root findITerm Y] connect $trunk
+foreach item $::partition_clock_pins {
+  lassign $item name net
+  [[$block findInst $name] findITerm clk] connect $trunk
+}
+clock_tree_synthesis -clk_nets partition_clock -buf_list {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
+  -root_buf BUFx24_ASAP7_75t_R
+
+# The west request registers' own tree: a tap beside the clock port feeds
+# its root through a net on which delay buffers go once the constraints
+# give the registers' latencies (below).
+if { ![info exists ::west_clock_registers] || [llength $::west_clock_registers] == 0 } {
+  error "top_cts_repair: the west request registers were not taken off the tree"
+}
+set west_feed [odb::dbNet_create $block west_clock_feed]
+$west_feed setSigType CLOCK
+set west_net  [odb::dbNet_create $block west_clock]
+$west_net setSigType CLOCK
+set west_tap  [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] west_clock_tap]
+set west_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] west_clock_root]
+foreach inst [list $west_tap $west_root] offset {2.0 4.0} {
+  $inst setLocation [expr { [[$block getCoreArea] xMin] + round($offset * $units) }] [$clock_box yMin]
+  $inst setPlacementStatus PLACED
+}
+[$west_tap findITerm A] connect $clock_net
+[$west_tap findITerm Y] connect $west_feed
+[$west_root findITerm A] connect $west_feed
+[$west_root findITerm Y] connect $west_net
+foreach name $::west_clock_registers {
+  [[$block findInst $name] findITerm CLK] connect $west_net
+}
+clock_tree_synthesis -clk_nets west_clock -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx24_ASAP7_75t_R \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 30
+
+# ===========================================================================
 # Spares
 # ===========================================================================
 
@@ -43,6 +99,67 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ===========================================================================
+# West request registers ahead of the mean
+# ===========================================================================
+
+proc top_mean_latency { clock corner {prefix ""} } {
+  set sinks [::clock_arrival::sinks $clock]
+  if { ![dict exists $sinks $corner] } {
+    error "top_cts_repair: no $clock registers at $corner"
+  }
+  set pins [dict get $sinks $corner]
+  if { $prefix ne "" } {
+    set pins [dict filter $pins script {pin latency} { string match $prefix* [get_full_name $pin] }]
+    if { [dict size $pins] == 0 } {
+      error "top_cts_repair: no $clock registers named $prefix*"
+    }
+  }
+  return [::clock_arrival::mean $pins]
+}
+
+# Delay buffers go on the feed net beside the tap, BUFx4 each, and the last
+# takes the size that brings the west registers' mean nearest the aim.
+set west_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+                BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set west_location [list [expr { [[$block getCoreArea] xMin] / $units + 3.0 }] [expr { [$clock_box yMin] / $units }]]
+set west_index 0
+proc west_gap {} {
+  return [expr { [top_mean_latency clk slow] - $::env(TOP_WEST_EARLY) - [top_mean_latency clk slow u_request] }]
+}
+while { $west_index < 24 && [west_gap] > 3.0 } {
+  set name west_clock_delay_$west_index
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets west_clock_feed] -location $west_location \
+    -buffer_name $name -net_name ${name}_net
+  estimate_parasitics -placement
+  set buffer [get_cells ${name}*]
+  if { [llength $buffer] != 1 } {
+    error "top_cts_repair: no single west delay buffer $name"
+  }
+  set buffer [$block findInst [get_full_name $buffer]]
+  if { [west_gap] < -3.0 } {
+    set best_size ""
+    set best_gap 1e9
+    foreach size $west_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      if { abs([west_gap]) < $best_gap } {
+        set best_gap [expr { abs([west_gap]) }]
+        set best_size $size
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_size]
+    estimate_parasitics -placement
+    incr west_index
+    break
+  }
+  incr west_index
+}
+foreach corner {slow fast} {
+  puts [format "top_cts_repair: %s mean latency clk %.1f ps, west request registers %.1f ps, %d delay buffers" \
+    $corner [top_mean_latency clk $corner] [top_mean_latency clk $corner u_request] $west_index]
+}
+
+# ===========================================================================
 # axi_clk against clk
 # ===========================================================================
 
@@ -56,14 +173,6 @@ estimate_parasitics -placement
 # axi_clk is set TOP_AXI_EARLY ahead of clk here.
 set axi_buffer BUFx4_ASAP7_75t_R
 set axi_step   31.0
-
-proc top_mean_latency { clock corner } {
-  set sinks [::clock_arrival::sinks $clock]
-  if { ![dict exists $sinks $corner] } {
-    error "top_cts_repair: no $clock registers at $corner"
-  }
-  return [::clock_arrival::mean [dict get $sinks $corner]]
-}
 
 # Delay buffers stand in the south strip beside the port.
 set units    [expr { double([$block getDbUnitsPerMicron]) }]
@@ -86,6 +195,11 @@ while { $axi_index < 16 } {
 foreach corner {slow fast} {
   puts [format "top_cts_repair: %s mean latency clk %.1f ps, axi_clk %.1f ps, %d delay buffers" $corner \
     [top_mean_latency clk $corner] [top_mean_latency axi_clk $corner] $axi_index]
+}
+foreach item $::partition_clock_pins {
+  lassign $item name net
+  puts [format "top_cts_repair: %s clock pin on the trunk, arrival %.1f ps" $name \
+    [get_property [get_pins $name/clk] arrival_max_rise]]
 }
 
 # ===========================================================================
