@@ -26,6 +26,14 @@ handoff_views_a0 = $(HANDOFF_FLOW)/$(1)/views
 handoff_views_b0 = $(if $(filter l2mc_update,$(1)),$(HANDOFF_FLOW)/$(1)/views,$(HANDOFF_FLOW)/$(1)/b0/views)
 handoff_run_a0   = $(HANDOFF_SIGNOFF)/$(1)
 handoff_run_b0   = $(HANDOFF_SIGNOFF)/$(1)$(if $(filter l2mc_update,$(1)),,-b0)
+# the same layouts' sign-off runs at the 1.3 GHz grade
+handoff_run_1300_a0 = $(HANDOFF_SIGNOFF)/$(1)_1300
+handoff_run_1300_b0 = $(HANDOFF_SIGNOFF)/$(1)_1300$(if $(filter l2mc_update,$(1)),,-b0)
+
+# Each mode's constraints at each grade: the project's file, with the grade
+# that it selects set in its first lines (written by handoff-sdc).
+HANDOFF_GRADES   := 1200 1300
+HANDOFF_SDC      := $(HANDOFF_FLOW)/handoff_sdc
 
 # SOURCE=COPY of every file of level $(2) in revision $(1). The SPEF is
 # sign-off's own extraction, on which its timing and drop were judged. The
@@ -35,8 +43,10 @@ handoff_files = \
   $(foreach kind,gds def lef v,$(call handoff_views_$(1),$(2))/$(2).$(kind)=$(HANDOFF)/$(1)/$(2)/$(2).$(kind)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views_$(1),$(2))/$(2)_$(corner).lib=$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib) \
   $(call handoff_run_$(1),$(2))/parasitics/SS.spef=$(HANDOFF)/$(1)/$(2)/$(2).spef \
-  $(foreach mode,$(HANDOFF_MODES),$(FLOW_ROOT)/constraints/$(2)_$(mode).sdc=$(HANDOFF)/$(1)/$(2)/constraints/$(2)_$(mode).sdc) \
-  $(foreach report,$(HANDOFF_REPORTS),$(call handoff_run_$(1),$(2))/$(report)=$(HANDOFF)/$(1)/$(2)/signoff/$(report))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),\
+    $(HANDOFF_SDC)/$(2)_$(mode)_$(grade).sdc=$(HANDOFF)/$(1)/$(2)/constraints/$(2)_$(mode)_$(grade).sdc)) \
+  $(foreach report,$(HANDOFF_REPORTS),$(call handoff_run_$(1),$(2))/$(report)=$(HANDOFF)/$(1)/$(2)/signoff/$(report)) \
+  $(foreach report,$(HANDOFF_REPORTS),$(call handoff_run_1300_$(1),$(2))/$(report)=$(HANDOFF)/$(1)/$(2)/signoff_1300/$(report))
 
 # ===========================================================================
 # Copy
@@ -46,9 +56,18 @@ handoff_files = \
 # leaves no folder behind. Sign-off extracts ASAP7 with one set of rules,
 # so its three corners' SPEF are one file, handed off once. The copy stops
 # if they ever differ.
+.PHONY: handoff-sdc
+handoff-sdc:
+	@mkdir -p $(HANDOFF_SDC)
+	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for grade in $(HANDOFF_GRADES); do \
+	  { echo "# $${level}_$${mode}.sdc at the grade $$grade (1200: 1.2 GHz, 1300: 1.3 GHz), written by make handoff"; \
+	    echo "set ::L2MC_GRADE $$grade"; echo ""; cat $(FLOW_ROOT)/constraints/$${level}_$${mode}.sdc; } \
+	    > $(HANDOFF_SDC)/$${level}_$${mode}_$$grade.sdc || exit 1; \
+	done; done; done
+
 define handoff_copy_rules
 .PHONY: handoff-copy-$(1)
-handoff-copy-$(1):
+handoff-copy-$(1): handoff-sdc
 	@rm -rf $(HANDOFF)/$(1)
 	@missing=0; \
 	for pair in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(1),$(level))); do \
@@ -57,7 +76,7 @@ handoff-copy-$(1):
 	  else echo "handoff: $(1): missing $$$$source"; missing=1; fi; \
 	done; \
 	test $$$$missing = 0 || { rm -rf $(HANDOFF)/$(1); echo "handoff: $(1) not handed off"; exit 1; }
-	@for run in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_run_$(1),$(level))); do \
+	@for run in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_run_$(1),$(level)) $(call handoff_run_1300_$(1),$(level))); do \
 	  for corner in TT FF; do \
 	    cmp -s $$$$run/parasitics/SS.spef $$$$run/parasitics/$$$$corner.spef || \
 	      { rm -rf $(HANDOFF)/$(1); echo "handoff: $(1): $$$$run/parasitics/$$$$corner.spef is not its SS.spef"; exit 1; }; \

@@ -36,6 +36,20 @@ def not_passed(report):
     return ", ".join(names) or "none"
 
 
+def report_paths(folder, levels, copies):
+    """(level, report.json) for signoff/ and every signoff_*/ folder handed off."""
+    paths = []
+    for level in levels:
+        folders = {"signoff"}
+        for _, copy, _, _ in copies[level]:
+            parts = os.path.relpath(copy, os.path.join(folder, level)).split(os.sep)
+            if len(parts) > 1 and parts[0].startswith("signoff_") and parts[-1] == "report.json":
+                folders.add(parts[0])
+        for name in sorted(folders):
+            paths.append((level, os.path.join(folder, level, name, "report.json")))
+    return paths
+
+
 def main():
     parser = argparse.ArgumentParser(description="file list and verdicts of a hand-off folder")
     parser.add_argument("--revision", required=True)
@@ -59,10 +73,11 @@ def main():
             sys.exit(f"handoff_summary: {copy} was not handed off")
         copies[level].append((os.path.abspath(source), copy, os.path.getsize(copy), sha256(copy)))
 
-    # Each level's verdict, on exactly the files handed off
+    # Each level's verdicts, one for each sign-off run handed off (signoff/
+    # for the 1.2 GHz grade, signoff_1300/ for the 1.3 GHz grade), each on
+    # exactly the files handed off. signoff/ must be there.
     verdicts = []
-    for level in args.levels:
-        report_path = os.path.join(folder, level, "signoff", "report.json")
+    for level, report_path in report_paths(folder, args.levels, copies):
         try:
             with open(report_path) as handle:
                 report = json.load(handle)
@@ -99,10 +114,10 @@ def main():
         "",
         f"Dandenong-L2MC hand-off, revision {args.revision.upper()}",
         "",
-        f"{'Level':<14}{'Sign-off run':<16}{'Verdict':<9}Checks not passed",
+        f"{'Level':<14}{'Sign-off run':<20}{'Verdict':<9}Checks not passed",
     ]
     for level, run, verdict, rest in verdicts:
-        lines.append(f"{level:<14}{run:<16}{verdict:<9}{rest}")
+        lines.append(f"{level:<14}{run:<20}{verdict:<9}{rest}")
     lines += ["", f"{'Bytes':>12}  {'sha256':<64}  File"]
     for level in args.levels:
         for _, copy, size, digest in sorted(copies[level], key=lambda entry: entry[1]):

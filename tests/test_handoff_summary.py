@@ -13,7 +13,8 @@ CASES = ROOT / "tests" / "cases"
 LEVEL = "l2mc_lane"
 
 
-def handoff(tmp_path, verdict="PASS", checks=None, gds_hash=None, inputs=None, report=True, copies=("gds", "def")):
+def handoff(tmp_path, verdict="PASS", checks=None, gds_hash=None, inputs=None, report=True, copies=("gds", "def"),
+            grade_verdict=None):
     """A one-level hand-off folder: the built views, their copies, and a report made from the case."""
     views = tmp_path / "build" / "flow" / LEVEL / "views"
     views.mkdir(parents=True)
@@ -39,6 +40,15 @@ def handoff(tmp_path, verdict="PASS", checks=None, gds_hash=None, inputs=None, r
         path = folder / LEVEL / "signoff" / "report.json"
         path.parent.mkdir(parents=True, exist_ok=True)
         path.write_text(json.dumps(case))
+    if grade_verdict is not None:
+        # the 1.3 GHz grade's run of the same layout, handed off beside it
+        source = tmp_path / "build" / "signoff" / f"{LEVEL}_1300" / "report.json"
+        source.parent.mkdir(parents=True)
+        source.write_text(json.dumps(dict(case, name=f"{LEVEL}_1300", verdict=grade_verdict)))
+        copy = folder / LEVEL / "signoff_1300" / "report.json"
+        copy.parent.mkdir(parents=True)
+        copy.write_bytes(source.read_bytes())
+        files.append(f"{source}={copy}")
     command = [sys.executable, str(ROOT / "scripts" / "handoff_summary.py"), "--revision", "a0",
                "--folder", str(folder), "--level", LEVEL, *files]
     return subprocess.run(command, capture_output=True, text=True), folder
@@ -49,7 +59,7 @@ def test_passed_level_is_summarised(tmp_path):
     assert result.returncode == 0, result.stdout + result.stderr
     assert "handoff: a0 l2mc_lane: PASS (l2mc_lane)" in result.stdout
     summary = (folder / "summary.txt").read_text()
-    assert "l2mc_lane     l2mc_lane       PASS     none" in summary
+    assert "l2mc_lane     l2mc_lane           PASS     none" in summary
     assert "l2mc_lane/l2mc_lane.gds" in summary
 
 
@@ -57,7 +67,7 @@ def test_open_level_names_what_is_open(tmp_path):
     checks = {"slack": {"status": "pass"}, "ir": {"status": "open"}}
     result, folder = handoff(tmp_path, verdict="OPEN", checks=checks)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "l2mc_lane     l2mc_lane       OPEN     ir (open)" in (folder / "summary.txt").read_text()
+    assert "l2mc_lane     l2mc_lane           OPEN     ir (open)" in (folder / "summary.txt").read_text()
 
 
 def test_failed_level_fails(tmp_path):
@@ -103,3 +113,17 @@ def test_missing_copy_fails(tmp_path):
                            capture_output=True, text=True)
     assert rerun.returncode != 0
     assert "was not handed off" in rerun.stderr
+
+
+def test_both_grades_are_summarised(tmp_path):
+    result, folder = handoff(tmp_path, grade_verdict="PASS")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "handoff: a0 l2mc_lane: PASS (l2mc_lane_1300)" in result.stdout
+    assert "l2mc_lane     l2mc_lane_1300      PASS     none" in (folder / "summary.txt").read_text()
+
+
+def test_failed_second_grade_fails(tmp_path):
+    result, folder = handoff(tmp_path, grade_verdict="FAIL")
+    assert result.returncode != 0
+    assert "sign-off run l2mc_lane_1300 gave FAIL" in result.stderr
+    assert not (folder / "summary.txt").exists()
