@@ -27,43 +27,84 @@ proc d { name } {
 set status_flops [lmap bit {0 1 2 3} { eco_register "u_axi_regs.status_result\[$bit\]\$_DFFE_PP_" }]
 set status_next  [lmap flop $status_flops { eco_pin_net $flop D }]
 
-# The status register loads a command's result where its hold term is low:
-# of the nets common to the four next-state gates, hold is the one that
-# shares a product term with the register's own output.
-set common ""
-foreach flop $status_flops {
+# The status register loads a command's result where its load term is high.
+# Each next-state gate is an AND-OR of a hold term, which takes the
+# register's own output, and a load term, which takes the new value and the
+# load enable. Synthesis may put a buffer or an inverter after such a gate
+# (release 1.2 has one of each, on bits 3 and 1), so only the bits whose D
+# pin is driven by a gate of more inputs are read. Of the nets common to
+# those gates, looked at through buffers, the load enable is outside the
+# product term that holds the register's own output.
+proc eco_through_buffers { net } {
+  while { [regexp {^(BUF|HB)} [[[eco_driver $net] getMaster] getName]] } {
+    set net [[[eco_driver $net] findITerm A] getNet]
+  }
+  return $net
+}
+proc eco_gate_inputs { gate } {
   set inputs {}
-  foreach iterm [[eco_driver [eco_pin_net $flop D]] getITerms] {
+  foreach iterm [$gate getITerms] {
     if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-      lappend inputs [[$iterm getNet] getName]
+      lappend inputs [list [[$iterm getMTerm] getName] [eco_through_buffers [$iterm getNet]]]
     }
   }
-  if { $flop eq [lindex $status_flops 0] } {
-    set common [lsort -unique $inputs]
+  return $inputs
+}
+set gated {}
+foreach flop $status_flops {
+  if { [llength [eco_gate_inputs [eco_driver [eco_pin_net $flop D]]]] > 1 } {
+    lappend gated $flop
+  }
+}
+if { [llength $gated] < 2 } {
+  error "eco_top: [llength $gated] status bits have a next-state gate of more than one input"
+}
+set common ""
+foreach flop $gated {
+  set names [lsort -unique [lmap input [eco_gate_inputs [eco_driver [eco_pin_net $flop D]]] { [lindex $input 1] getName }]]
+  if { $flop eq [lindex $gated 0] } {
+    set common $names
   } else {
-    set common [lmap name $common { expr { $name in $inputs ? $name : [continue] } }]
+    set common [lmap name $common { expr { $name in $names ? $name : [continue] } }]
   }
 }
-set flop     [lindex $status_flops 3]
+set flop     [lindex $gated 0]
 set feedback [eco_pin_net $flop QN]
-set gate     [eco_driver [eco_pin_net $flop D]]
+set inputs   [eco_gate_inputs [eco_driver [eco_pin_net $flop D]]]
 set term     ""
-foreach iterm [$gate getITerms] {
-  if { [$iterm isInputSignal] && [eco_source_net [$iterm getNet]] eq $feedback } {
-    set term [string index [[$iterm getMTerm] getName] 0]
+foreach input $inputs {
+  if { [eco_source_net [lindex $input 1]] eq $feedback } {
+    set term [string index [lindex $input 0] 0]
   }
 }
-set hold ""
-foreach iterm [$gate getITerms] {
-  if { [$iterm isInputSignal] && [string index [[$iterm getMTerm] getName] 0] eq $term
-       && [[$iterm getNet] getName] in $common } {
-    set hold [$iterm getNet]
+set loads {}
+foreach input $inputs {
+  set name [[lindex $input 1] getName]
+  if { $term ne "" && [string index [lindex $input 0] 0] ne $term && $name in $common && $name ni $loads } {
+    lappend loads $name
   }
 }
-if { $hold eq "" || [llength $common] != 2 } {
-  error "eco_top: status register load not found (common nets: $common)"
+# Where the load term has more common nets (release 1.2: the enable and the
+# port's reset), the enable is the one whose complement, behind an
+# inverter, holds the register in the other term.
+if { [llength $loads] > 1 } {
+  set held {}
+  foreach input $inputs {
+    if { [string index [lindex $input 0] 0] eq $term } {
+      lappend held [[eco_source_net [lindex $input 1]] getName]
+    }
+  }
+  set loads [lmap name $loads {
+    set net [$::eco_block findNet $name]
+    expr { [string match INV* [[[eco_driver $net] getMaster] getName]] &&
+           [[eco_source_net $net] getName] in $held ? $name : [continue] }
+  }]
 }
-puts "eco_top: status register holds on [$hold getName]"
+if { [llength $loads] != 1 } {
+  error "eco_top: status register load not found (common nets: $common, outside the hold term: $loads)"
+}
+set load [$::eco_block findNet [lindex $loads 0]]
+puts "eco_top: status register loads on [$load getName], read from [llength $gated] of its next-state gates"
 
 # ===========================================================================
 # Flag register
@@ -82,8 +123,6 @@ set flag_inst [eco_inst [lindex [lindex $::eco_record end] 1]]
 # The status register's next state arrives late from the command path, so
 # the set term and the next-state gate take the cluster beside it. Next
 # state: reset, then set, then the flag kept unless cleared.
-set load [lindex [lmap name $common { expr { $name ne [$hold getName] ? $name : [continue] } }] 0]
-set load [$::eco_block findNet $load]
 lassign $status_next next0 next1 next2 next3
 set low     [eco_logic 2 NOR3  eco_b0_status_low   [list $next2 $next1 $next0]]
 set set_n   [eco_logic 2 NAND3 eco_b0_flag_set_n   [list $low $next3 $load]]
