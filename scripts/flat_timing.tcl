@@ -206,6 +206,36 @@ puts [format "flat_timing: %s %s worst %.1f ps, total %.1f ps, %d unannotated ne
   $corner $label $worst $total $unannotated]
 
 # ===========================================================================
+# Paths between the top's registers and the partitions
+# ===========================================================================
+
+# The top's registers and the partitions' come from separate trees (the
+# partitions on a trunk of their own), so the worst slack of the paths
+# between them is reported for each pair, at this corner's check.
+proc worst_between { from to } {
+  set path [lindex [find_timing_paths -from $from -to $to -path_delay $::check] 0]
+  if { $path eq "" } {
+    return "untimed"
+  }
+  return [format "%.1f ps (%s)" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+foreach lane {0 1 2 3} {
+  set lane_clocks [get_pins -quiet u_lane$lane/*/CLK]
+  set lane_data   [get_pins -quiet u_lane$lane/*/D]
+  foreach {between from to} [list \
+      "request port $lane to lane $lane" [get_cells -quiet u_request$lane.*] $lane_data \
+      "result buffer $lane to lane $lane" [get_cells -quiet u_result$lane.*] $lane_data \
+      "lane $lane to request port $lane" $lane_clocks [get_cells -quiet u_request$lane.*] \
+      "lane $lane to result buffer $lane" $lane_clocks [get_cells -quiet u_result$lane.*] \
+      "lane $lane to counters" $lane_clocks [get_cells -quiet u_counters.*]] {
+    if { [llength $from] == 0 || [llength $to] == 0 } {
+      fail "no registers for the paths $between"
+    }
+    puts [format "flat_timing: %s %s, %s worst %s" $corner $between $label [worst_between $from $to]]
+  }
+}
+
+# ===========================================================================
 # Reserve for the B0 changes
 # ===========================================================================
 
