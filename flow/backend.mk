@@ -146,6 +146,8 @@ PORT_LATENCY_CORNERS  := slow fast
 PORT_LATENCY_LIB_slow  = $(call cell_libs,RVT LVT SLVT,SS) $(MACRO_LIBS)
 PORT_LATENCY_LIB_fast  = $(call cell_libs,RVT LVT SLVT,FF) $(MACRO_LIBS)
 port_latency_baseline  = $(FLOW_ROOT)/flow/$(1)/port_latency_release_1_1.csv
+# a level's own bars, each with its reason, where it has them
+port_latency_bars      = $(wildcard $(FLOW_ROOT)/flow/$(1)/port_latency_bars.csv)
 
 # $(1) level, $(2) corner, $(3) database, $(4) constraints, $(5) table
 port_latency_run = cd $(call level_dir,$(1)) && LIBS='$(PORT_LATENCY_LIB_$(2))' CORNER=$(2) ODB=$(3) SDC=$(4) \
@@ -166,6 +168,7 @@ $(foreach level,$(FLOW_PLACED_LEVELS),$(eval port-latency-$(level): \
   $(foreach corner,$(PORT_LATENCY_CORNERS),$(call level_dir,$(level))/port_latency_$(corner).csv) ; \
   @python3 $(FLOW_ROOT)/scripts/port_latency.py --baseline $(call port_latency_baseline,$(level)) \
     --current $(foreach corner,$(PORT_LATENCY_CORNERS),$(call level_dir,$(level))/port_latency_$(corner).csv) \
+    $(if $(call port_latency_bars,$(level)),--bars $(call port_latency_bars,$(level))) \
     --report $(call level_dir,$(level))/port_latency.rpt))
 
 BASELINE_BUILD ?=

@@ -82,3 +82,37 @@ def test_missing_table_fails(tmp_path):
     result = compare(tmp_path / "absent.csv")
     assert result.returncode != 0
     assert "PORT LATENCY FAIL" in result.stdout
+
+
+def bars(tmp_path, text):
+    path = tmp_path / "bars.csv"
+    path.write_text(text)
+    return path
+
+
+def test_own_bar_with_reason_passes(tmp_path):
+    moved = edited(tmp_path, "fast,request_tag[0]$_DFF_P_,req_data,192.00",
+                   "fast,request_tag[0]$_DFF_P_,req_data,206.00")
+    result = compare(moved, "--bars", str(bars(tmp_path, "port,bar_ps,reason\nreq_data,20,moved on purpose\n")))
+    assert result.returncode == 0, result.stdout
+    assert "bar 20 ps: moved on purpose" in result.stdout
+
+
+def test_own_bar_still_fails_past_it(tmp_path):
+    moved = edited(tmp_path, "fast,request_tag[0]$_DFF_P_,req_data,192.00",
+                   "fast,request_tag[0]$_DFF_P_,req_data,206.00")
+    result = compare(moved, "--bars", str(bars(tmp_path, "port,bar_ps,reason\nreq_data,10,too tight\n")))
+    assert result.returncode != 0
+    assert "more than 10" in result.stdout
+
+
+def test_bar_without_reason_fails(tmp_path):
+    result = compare(CURRENT, "--bars", str(bars(tmp_path, "port,bar_ps,reason\nreq_data,20,\n")))
+    assert result.returncode != 0
+    assert "needs a port, a bar and a reason" in result.stdout
+
+
+def test_bar_for_unknown_port_fails(tmp_path):
+    result = compare(CURRENT, "--bars", str(bars(tmp_path, "port,bar_ps,reason\nreq_nothing,20,no such port\n")))
+    assert result.returncode != 0
+    assert "bar for req_nothing, which no register of either table serves" in result.stdout
