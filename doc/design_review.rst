@@ -257,3 +257,76 @@ the plan and the run that covers it.
        power (8.5 mW), as an estimate.
      - plan, section 8.1, and sign-off's power check of the update
        partition (runs/014)
+
+4 Release 1.2 review
+====================
+
+The 1.3 GHz speed grade of release 1.2 (plan, section 10) was reviewed
+against the requirements before the rebuild. Each row gives the failing
+case, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A reserve of 200 ps at 833 ps is 136 ps at 769 ps, less than one
+       spare gate's 140 ps: release 1.1 keeps 233.6 ps at the merge stage
+       and 182.7 ps on the status read path at 769 ps, so a B0 that passes
+       at 1.2 GHz can fail at 1.3 GHz on the same layout.
+     - high
+     - The reserve of 200 ps applies at 769 ps (264 ps at 833 ps): the
+       flow copies ask 215 ps more than the 1.3 GHz clock of both paths,
+       flat timing checks 200 ps at 769 ps and 264 ps at 833 ps, and B0's
+       changed paths are reported and signed off at both grades.
+     - flat timing of A0 at both grades, and flat timing and the changed
+       path report of B0 at both grades (runs/016, runs/018)
+   * - S2
+     - The west ports keep a window of about 15 ps between setup at SS and
+       hold at FF at 833 ps; at 769 ps the 22 ps loss gives -19.7 ps of
+       setup, and moving a register's clock or data delay trades one
+       against the other.
+     - high
+     - The window was measured per port and the latency that must go was
+       calculated from it (runs/016, section 5). The top's tree is built
+       for the top's registers alone, the partitions hang on a trunk of
+       their own, and the west request registers get their own tree, set
+       ahead of the top's mean latency.
+     - the measurement of release 1.1 at 1.3 GHz (runs/016) and the rebuilt
+       top's sign-off at both grades (runs/017, runs/018)
+   * - S3
+     - RTL, constraint or placement changes give a new A0, so release 1.1's
+       B0 patches, spare choice, proofs and frozen table no longer describe
+       a database that make can rebuild.
+     - medium
+     - Release 1.2 is a new base-layer build of A0. The RTL is unchanged,
+       so the B0 patches in ``eco/`` apply as they are, and B0 is made
+       again by the ECO scripts on the new routed A0, proved, layer-compared
+       and placement-checked. Release 1.1 stays buildable at its commit.
+     - B0's equivalence proofs, layer comparison and placement checks of
+       release 1.2 (runs/018)
+   * - S4
+     - A partition port budget re-split at 1.3 GHz can give a partition port
+       more internal time than the 1.2 GHz split does, so a lane that
+       passes at 1.3 GHz fails at 1.2 GHz.
+     - medium
+     - Each partition port's delay at 1.2 GHz is its delay at 1.3 GHz plus
+       64 ps (plan, section 10.1), in one set of constraints selected by
+       ``L2MC_GRADE``.
+     - the partitions' sign-off at both grades, and flat timing at both
+       grades (runs/016, runs/018)
+   * - S5
+     - At 1.3 GHz an ``axi_clk`` path loses 128 ps, the AXI ports 76 ps,
+       the east ports 35 ps and the west ports 22 ps, so a screen of 64 ps
+       passes paths that fail.
+     - low
+     - The plan gives each class's loss (section 10.2), and the measurement
+       at 1.3 GHz grouped every failing endpoint by class
+       (``make slack-classes``).
+     - the measurement of release 1.1 at 1.3 GHz, grouped by class
+       (runs/016)

@@ -113,8 +113,9 @@ may load them one cycle after it.
 4 Clocks, resets and modes
 ==========================
 
-``clk`` runs at 833 ps and ``axi_clk`` at 1,666 ps, generated from ``clk``
-divided by 2 outside the block, with its rising edges on every second rising
+``clk`` runs at 833 ps and ``axi_clk`` at 1,666 ps at the 1.2 GHz grade
+(769 and 1,538 ps at the 1.3 GHz grade, section 10), ``axi_clk`` generated
+from ``clk`` divided by 2 outside the block, with its rising edges on every second rising
 edge of ``clk``. Transfers between the two domains are single-cycle
 synchronous paths in the top, timed at 833 ps. A signal from ``clk`` to
 ``axi_clk`` is a level, held until the other side answers, because
@@ -420,3 +421,121 @@ Change  Spare cells used                                       Gates
 2       SDFH 1, NOR3 1, NAND3 1, AOI21 5, OAI21 3, NAND2 5,    26
         NOR2 7, INV 3
 ======  =====================================================  ==========
+
+10 Speed grades
+===============
+
+Release 1.2 adds a 1.3 GHz grade beside the 1.2 GHz one (architecture,
+section 14). The function, the pipeline of section 5, the 125-cycle slot
+spacing and every cycle at the ports are the same at both grades. Each level
+is built once, with the flow constrained at 1.3 GHz, and the same layouts
+are signed off at both grades, in both revisions.
+
+One set of constraints serves both grades: ``L2MC_GRADE`` (1200 or 1300),
+a Tcl or environment variable with no default, selects the periods and the
+port budgets in them. Each sign-off configuration sets it for its modes
+(``l2mc``, ``l2mc_lane``, ``l2mc_update``, ``l2mc-b0`` and ``l2mc_lane-b0``
+at 1.2 GHz; ``l2mc_1300``, ``l2mc_lane_1300``, ``l2mc_update_1300``,
+``l2mc_1300-b0`` and ``l2mc_lane_1300-b0`` at 1.3 GHz), and the flow sets
+1300.
+
+=======================================  ===========================  ===========================
+Item                                     1.2 GHz grade                1.3 GHz grade
+=======================================  ===========================  ===========================
+``clk`` / ``axi_clk`` period             833 / 1,666 ps               769 / 1,538 ps
+West ports (``req*``), in and out        542 ps (65%)                 500 ps (65%)
+East ports (``res*``), in and out        380 ps (46%)                 351 ps (46%)
+South ports (``s_axi_*``), in and out    670 ps (40% of ``axi_clk``)  618 ps (40% of ``axi_clk``)
+Other ports outside scan shift           417 ps (50%)                 385 ps (50%)
+Setup and hold uncertainty               25 and 8 ps                  25 and 8 ps
+Scan shift clock                         10 ns                        10 ns
+Power goal, lane / update / block        50.0 / 18.0 / 225.0 mW       54.2 / 19.5 / 243.8 mW
+Stated SRAM power, 256x128 / 256x64 /    1.4 / 0.9 / 0.5 mW           1.52 / 0.98 / 0.54 mW
+256x32
+B0 reserve at the merge stage and on     200 ps at 769 ps, about 264 ps at 833 ps (both grades)
+the status read path
+=======================================  ===========================  ===========================
+
+Each port budget keeps its share of the period, because the parser, the
+replication engine and the register master run on the same clocks. The
+power goals are those of the 1.2 GHz grade at the same energy per cycle, and
+the stated SRAM powers are scaled by 1.3 / 1.2.
+
+10.1 Partition port budgets
+---------------------------
+
+Each partition port's delay at 1.2 GHz is its delay at 1.3 GHz plus 64 ps,
+so a partition's port paths have the same internal time at both grades and
+the top's side takes the difference (design review, finding S4). The
+budgets of section 3 are the 1.2 GHz grade's; at 1.3 GHz each is 64 ps less,
+the scan inputs' 60 ps minimum delay and every other minimum delay
+unchanged.
+
+=========================================================  ==============  ==============
+Ports                                                      1.2 GHz (ps)    1.3 GHz (ps)
+=========================================================  ==============  ==============
+Write slot broadcast, command fields, partition reset      583             519
+Clear flags and counter events                             500             436
+Chain ports (``func`` mode)                                600             536
+Request and result links, handshakes, other ports          417             353
+=========================================================  ==============  ==============
+
+10.2 Why a layout that passes at 1.3 GHz passes at 1.2 GHz
+----------------------------------------------------------
+
+Take one layout and one corner, so that every delay and clock latency,
+and the mean clock arrival that the port budgets count from, are the same
+at both grades. Then, check by check:
+
+* A ``clk`` register-to-register setup check gains 64 ps at 1.2 GHz, an
+  ``axi_clk`` one 128 ps, and a transfer between the two, timed as one
+  ``clk`` cycle, 64 ps.
+* A top port's setup check gains the period's 64 ps (128 ps on ``axi_clk``)
+  less the budget's growth: 22 ps on the west ports (64 - 42), 35 ps on the
+  east ports (64 - 29), 76 ps on the south ports (128 - 52) and 32 ps on the
+  other ports (64 - 32).
+* A partition port's setup check neither gains nor loses: its period and
+  its delay both grow by 64 ps.
+* The resets' bounds are one period, so they gain 64 and 128 ps.
+* No hold check depends on the period: every one is at the same edge, and
+  every minimum delay is the same at both grades. The scan shift mode's
+  constraints differ only in the resets' bounds.
+* The clock checks' limits on the spread of port registers about the mean
+  (5% of the period, or 30 ps) are wider at the longer period; pulse width
+  and minimum period checks only relax. Slew, capacitance and fanout limits
+  do not depend on the period.
+
+So every setup slack at 1.2 GHz is at least its slack at 1.3 GHz, and every
+hold slack is the same: the timing of a layout that passes at 1.3 GHz passes
+at 1.2 GHz. Power and drop rise with the clock, so they are judged at each
+grade against that grade's goals.
+
+10.3 Clocks of the top
+----------------------
+
+At 769 ps the west ports' window between setup at SS and hold at FF is set
+by the 5% derates acting on the clock latency of the top's registers, with
+no reconvergence credit against the reference register that the port
+budgets count from (design review, finding S2; runs/016). The top's clock
+is therefore built in three parts:
+
+* The partitions' clock pins leave the clock net before the tree is built
+  and hang on a trunk of their own from a BUFx24 beside the clock port,
+  built by the tree builder on that net alone. The top's tree then serves
+  the top's registers alone and is no longer balanced to the partitions'
+  insertion delay.
+* The west request registers have a tree of their own, from a tap beside
+  the clock port, whose root is delayed until they stand 25 ps ahead of the
+  top's mean latency at SS (``TOP_WEST_EARLY``). A port register ahead of
+  the mean by d ps widens its window by about 0.4 d ps, since the hold
+  cells that a window trades cost about 2.3 times as much at SS as at FF;
+  the clock check holds port registers within 5% of the period (38 ps) of
+  the mean.
+* ``axi_clk``'s tree is balanced to ``clk``'s mean at the top's registers,
+  as before.
+
+The paths between the top's registers and the lanes are timed with the
+skew that results, and flat timing reports their worst slack at each
+corner. The partitions' own trees are unchanged: each keeps release 1.0's
+mean latency at SS by root buffers where its tree comes out shorter, and
+the port latency report compares every port register with release 1.1's.
