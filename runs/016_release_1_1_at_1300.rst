@@ -174,9 +174,10 @@ partitions' clock pins leave the clock net before the tree and hang after
 it on a trunk of their own from a BUFx24 beside the clock port. On
 release 1.1's placement the tree step then estimated the top's registers
 185 ps earlier (745 to 560 ps, placement estimate) and the partitions' pins
-80 ps earlier, which puts the lanes about 70 ps after the top's registers
-once routed. The paths from the top's port registers into the lanes are
-timed with that skew in flat timing and at the top (runs 017 and after).
+80 ps earlier, which would put the lanes about 70 ps after the top's
+registers once routed. The paths from the top's port registers into the
+lanes are timed with the skew that results, in flat timing and at the top.
+Run 017 gives what the routed layouts read: the cut came out far smaller.
 
 6 Reports
 =========
