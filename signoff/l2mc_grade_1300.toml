@@ -13,3 +13,13 @@ vars = { L2MC_GRADE = "1300" }
 name = "shift"
 sdc  = ["constraints/l2mc_shift.sdc"]
 vars = { L2MC_GRADE = "1300" }
+
+# ===========================================================================
+# Workload
+# ===========================================================================
+
+# Power is judged on the bench's workload at the signed-off period: the
+# bench runs clk at the period it is given (axi_clk at twice it), and its
+# default is the 1.2 GHz grade's.
+[power]
+workload = "test=workload +period_ns=0.769"

@@ -60,3 +60,13 @@ name      = ["*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.353]
 output_ns = [0.0, 0.353]
+
+# ===========================================================================
+# Workload
+# ===========================================================================
+
+# Power is judged on the bench's workload at the signed-off period: the
+# bench runs clk at the period it is given (axi_clk at twice it), and its
+# default is the 1.2 GHz grade's.
+[power]
+workload = "test=workload +period_ns=0.769"
