@@ -72,7 +72,10 @@ handoff: layout
 
 # The partitions side by side (the B0 lane with A0's), then both tops,
 # whose runs read theirs, then the project's own checks on both revisions.
-# Each failure is counted and the target fails at the end.
+# Each failure is counted and the target fails at the end. Three partition
+# runs and two top runs side by side stay within the memory of a 47 GB
+# machine: six partition runs, and four top runs, were stopped by the
+# kernel for want of memory (run 018).
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_PARTITIONS := l2mc_lane l2mc_update l2mc_lane_b0 l2mc_lane_1300 l2mc_update_1300 l2mc_lane_1300_b0
 SIGNOFF_TOPS       := l2mc l2mc_b0 l2mc_1300 l2mc_1300_b0
@@ -91,8 +94,8 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 
 signoff: layout
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j6 $(addprefix signoff-,$(SIGNOFF_PARTITIONS)) || status=1; \
-	$(MAKE) --no-print-directory -k -j4 $(addprefix signoff-,$(SIGNOFF_TOPS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j3 $(addprefix signoff-,$(SIGNOFF_PARTITIONS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(SIGNOFF_TOPS)) || status=1; \
 	for check in $(OWN_CHECKS_A0) $(OWN_CHECKS_B0); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
