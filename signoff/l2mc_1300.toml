@@ -22,17 +22,24 @@ gds   = "$build/views/l2mc.gds"
 # Partitions and macros
 # ===========================================================================
 
+# Each partition names the sign-off run of its own revision and grade, whose
+# power and verdict the top counts: without a report the command takes a
+# run of that design from build/signoff, which since the 1.3 GHz grade holds
+# two or three (run 019).
+
 [[macro]]
 name = "l2mc_lane"
 lef  = "$lane/views/l2mc_lane.lef"
 gds  = "$lane/views/l2mc_lane.gds"
 lib  = { slow = "$lane/views/l2mc_lane_slow.lib", typical = "$lane/views/l2mc_lane_typical.lib", fast = "$lane/views/l2mc_lane_fast.lib" }
+report = "build/signoff/l2mc_lane_1300/report.json"
 
 [[macro]]
 name = "l2mc_update"
 lef  = "$update/views/l2mc_update.lef"
 gds  = "$update/views/l2mc_update.gds"
 lib  = { slow = "$update/views/l2mc_update_slow.lib", typical = "$update/views/l2mc_update_typical.lib", fast = "$update/views/l2mc_update_fast.lib" }
+report = "build/signoff/l2mc_update_1300/report.json"
 
 # The SRAMs stand inside the partitions.
 [[macro]]
