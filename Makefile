@@ -38,13 +38,13 @@ bench:
 function:
 	$(SIGNOFF) run signoff/l2mc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-early: place-l2mc_lane place-l2mc_update synth-l2mc
+early: place-l2mc_lane place-l2mc_update synth-l2mc build/grade_1300/design.json
 	EARLY_OUT=$(CI_OUT)/early sh scripts/run_early.sh
 
 # the project's own checks, each run once on a bad input
 test-checks: place-l2mc_lane
 	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_reset_check.py tests/test_vt_share.py tests/test_spare_cells.py tests/test_timing_match.py \
-	  tests/test_handoff_summary.py tests/test_port_latency.py
+	  tests/test_handoff_summary.py tests/test_port_latency.py tests/test_grade_design.py
 
 ci: lock test-model test-model-b0 function flow-ci early test-checks
 
@@ -91,6 +91,21 @@ OWN_CHECKS_B0      := equivalence-b0-l2mc_lane equivalence-b0-l2mc eco-report-l2
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS)
+
+# The top's design description at the 1.3 GHz grade, with clk at 0.769 ns
+# and axi_clk at 1.538 ns: the bench runs at the first clock's period, and
+# the power check judges the workload's axi_clk against the description's
+# (run 019). Generated from each revision's own description.
+$(FLOW_ROOT)/build/grade_1300/design.json: design.json scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/grade_design.py $< 1300 $@
+
+$(B0_DIR)/design_1300.json: $(B0_DIR)/design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py $< 1300 $@
+
+build/grade_1300/design.json: $(FLOW_ROOT)/build/grade_1300/design.json
+signoff-l2mc_1300: $(FLOW_ROOT)/build/grade_1300/design.json
+signoff-l2mc_1300_b0: $(B0_DIR)/design_1300.json
 
 signoff: layout
 	@status=0; \

@@ -6,7 +6,10 @@
 # as the chip's bumps would (signoff/l2mc_power.toml, generated from the
 # routed DEF by scripts/power_sources.py).
 include = ["signoff/l2mc_1300.limits.toml", "signoff/l2mc_grade_1300.toml", "signoff/l2mc_power.toml", "signoff/l2mc_common.toml"]
-design  = "design.json"
+# design.json with the grade's clock periods (make writes it by
+# scripts/grade_design.py): the bench runs at 769 ps and the power check
+# judges axi_clk against 1.538 ns.
+design  = "build/grade_1300/design.json"
 
 [vars]
 build  = "build/flow/l2mc"

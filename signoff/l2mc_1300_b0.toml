@@ -7,7 +7,10 @@
 # is the same in both revisions.
 include = ["signoff/l2mc_1300.limits.toml", "signoff/l2mc_grade_1300.toml", "signoff/l2mc_power.toml", "signoff/l2mc_common.toml"]
 name    = "l2mc_1300-b0"
-design  = "build/b0/design.json"
+# build/b0/design.json with the grade's clock periods (make writes it by
+# scripts/grade_design.py): the bench runs at 769 ps and the power check
+# judges axi_clk against 1.538 ns.
+design  = "build/b0/design_1300.json"
 
 [vars]
 a0     = "build/flow/l2mc"
