@@ -317,11 +317,11 @@ report-routed-l2mc: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb $(if $(top_report_fin
 	    SDC=$(call SDC_FUNC,$(TOP_LEVEL)) CORNER=$$corner LIBS="$$libs" PLATFORM_DIR=$(ASAP7_DIR) \
 	    SPEF=$(if $(top_report_final),$(TOP_FINAL_SPEF)) \
 	    DEF=$(if $(top_report_final),$(TOP_RESULTS)/6_final.def) LEFS='$(TOP_FINAL_LEFS)' \
-	    REPORT=$(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner$(top_report_tag).rpt \
+	    REPORT=$(TOP_DIR)/$(TOP_REPORT_STAGE)_$${corner}$(top_report_tag).rpt \
 	    $(if $(top_report_final),$(RC_EXE) -no_splash -no_init,$(PNR_EXE)) -exit $(FLOW_SCRIPTS)/top_stage_report.tcl \
-	    > $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner$(top_report_tag).log 2>&1 || \
-	    { tail -5 $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner$(top_report_tag).log; exit 1; }; \
-	  sed -n '1,/^Worst paths/p' $(TOP_DIR)/$(TOP_REPORT_STAGE)_$$corner$(top_report_tag).rpt; \
+	    > $(TOP_DIR)/$(TOP_REPORT_STAGE)_$${corner}$(top_report_tag).log 2>&1 || \
+	    { tail -5 $(TOP_DIR)/$(TOP_REPORT_STAGE)_$${corner}$(top_report_tag).log; exit 1; }; \
+	  sed -n '1,/^Worst paths/p' $(TOP_DIR)/$(TOP_REPORT_STAGE)_$${corner}$(top_report_tag).rpt; \
 	done
 
 # The final report's figures against sign-off's run of the same layout.
