@@ -37,44 +37,60 @@ Supply                      ``VDD``, ``VSS``                       straps over t
 2 Clocks
 ========
 
-The chip clock controller delivers ``clk`` at 1.2 GHz and ``axi_clk`` at 600
-MHz, divided from ``clk``, with the rising edges of ``axi_clk`` aligned to
-every second rising edge of ``clk`` at the pins, although the two pins lie on
-different edges. The two clocks must come from one source, because paths
-between them inside the block are timed as synchronous single-cycle paths. In
-scan shift, both clock pins take the tester's 100 MHz clock with the same
-edges.
+The block comes in two speed grades, signed off on the same layouts
+(Dandenong-L2MC implementation plan, section 10): ``clk`` at 1.2 GHz and
+``axi_clk`` at 600 MHz, or ``clk`` at 1.3 GHz and ``axi_clk`` at 650 MHz.
+The chip clock controller delivers ``axi_clk`` divided by 2 from ``clk``,
+with the rising edges of ``axi_clk`` aligned to every second rising edge of
+``clk`` at the pins, although the two pins lie on different edges. The two
+clocks must come from one source, because paths between them inside the
+block are timed as synchronous single-cycle paths. In scan shift, both
+clock pins take the tester's 100 MHz clock with the same edges, at either
+grade.
 
 In the constraints, ``axi_clk`` is a clock generated from the ``clk`` pin
 and divided by 2, and every path between the two domains is timed as one
-``clk`` cycle of 833 ps, with the 25 ps setup and 8 ps hold uncertainty of
-both clocks. The timer finds no path from ``clk`` to the ``axi_clk`` pin, so
-the latency of ``axi_clk`` is that of the block's own tree alone. The
-block's sign-off thus took the two rising edges as exactly aligned at the
-pins, and any skew that the chip's clock tree leaves between them comes off
-the slack of the paths between the domains. The Liberty views hold only the arcs at the pins, not these paths,
-so timing on the views can't check that skew. Flat timing on the hand-off's
-netlists and parasitics can (section 5.3).
+``clk`` cycle (833 ps or 769 ps), with the 25 ps setup and 8 ps hold
+uncertainty of both clocks. The timer finds no path from ``clk`` to the
+``axi_clk`` pin, so the latency of ``axi_clk`` is that of the block's own
+tree alone. The block's sign-off thus took the two rising edges as exactly
+aligned at the pins, and any skew that the chip's clock tree leaves between
+them comes off the slack of the paths between the domains. The Liberty
+views hold only the arcs at the pins, not these paths, so timing on the
+views can't check that skew. Flat timing on the hand-off's netlists and
+parasitics can (section 5.3).
+
+One set of constraint files serves both grades. The Tcl variable
+``::L2MC_GRADE`` (or the environment variable of that name), 1200 or 1300,
+selects the periods and the budgets, and the constraints stop with an error
+if it is unset. The hand-off gives each mode's constraints at each grade
+with the variable set in their first lines (section 5.1).
 
 The port budgets below are measured from the mean clock arrival at the
-block's port registers. The block's timing views carry the clock insertion
-delay, which the chip's clock tree must balance. The tree from the ``clk``
-pin to the registers takes about 600 ps at SS, of which the partitions' own
-trees take about 350 ps (run 009).
+block's port registers, and each keeps its share of the period at both
+grades. The block's timing views carry the clock insertion delay, which the
+chip's clock tree must balance. Release 1.2 builds the top's clock in three
+parts (plan, section 10.3): the partitions hang on a trunk of their own, the
+top's tree serves the top's registers alone, and the west request registers
+have a tree of their own, set about 20 ps ahead of the top's mean latency.
+The tree from the ``clk`` pin to the top's registers takes about 510 ps at
+SS (run 017).
 
-===================  =============  =======================================
-Interface            Clock          Input and output delay, maximum
-===================  =============  =======================================
-Parser request       ``clk``        542 ps
-Replication result   ``clk``        380 ps
-AXI4-Lite            ``axi_clk``    670 ps
-Scan                 both           4.0 ns at 100 MHz
-===================  =============  =======================================
+===================  =============  =================  =================
+Interface            Clock          1.2 GHz grade      1.3 GHz grade
+===================  =============  =================  =================
+Parser request       ``clk``        542 ps             500 ps
+Replication result   ``clk``        380 ps             351 ps
+AXI4-Lite            ``axi_clk``    670 ps             618 ps
+Other ports          ``clk``        417 ps             385 ps
+Scan                 both           4.0 ns at 100 MHz  4.0 ns at 100 MHz
+===================  =============  =================  =================
 
-Minimum delays are 0 ps. Each input is taken as driven by a
-``BUFx4_ASAP7_75t_R`` and each output as loaded with 10 fF. Outside scan
-shift, the scan pins and ``scan_en`` have 417 ps on ``clk`` (scan chain 11
-on ``axi_clk``). The constraints set the port delays through the sign-off
+The figures are the input and output delays, maximum. Minimum delays are
+0 ps. Each input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and each
+output as loaded with 10 fF. Outside scan shift, the scan pins and
+``scan_en`` have the other ports' budget on ``clk`` (scan chain 11 on
+``axi_clk``). The constraints set the port delays through the sign-off
 command's SDC helper (``at_mean_arrival``), so a chip flow that reads them
 needs that helper, or must set the same delays against the registers' mean
 clock arrival.
@@ -113,16 +129,20 @@ their views, with the reports of their sign-off runs, which ``make signoff``
 writes. The levels of each revision come from the layouts and sign-off runs
 below.
 
-===============  ============================  ===============  ============================  ================
-Level            A0 layout                     A0 sign-off run  B0 layout                     B0 sign-off run
-===============  ============================  ===============  ============================  ================
-``l2mc_lane``    A0 lane                       ``l2mc_lane``    A0 lane with the lookup       ``l2mc_lane-b0``
-                                                                result change (section 7)
-``l2mc_update``  A0 update partition           ``l2mc_update``  the same files as A0          ``l2mc_update``
-``l2mc``         A0 top, with the A0 lanes     ``l2mc``         A0 top with the insert        ``l2mc-b0``
-                                                                failure flag, with the B0
-                                                                lanes
-===============  ============================  ===============  ============================  ================
+===============  ============================  ======================  ============================  ========================
+Level            A0 layout                     A0 sign-off runs        B0 layout                     B0 sign-off runs
+===============  ============================  ======================  ============================  ========================
+``l2mc_lane``    A0 lane                       ``l2mc_lane``,          A0 lane with the lookup       ``l2mc_lane-b0``,
+                                               ``l2mc_lane_1300``      result change (section 7)     ``l2mc_lane_1300-b0``
+``l2mc_update``  A0 update partition           ``l2mc_update``,        the same files as A0          ``l2mc_update``,
+                                               ``l2mc_update_1300``                                  ``l2mc_update_1300``
+``l2mc``         A0 top, with the A0 lanes     ``l2mc``,               A0 top with the insert        ``l2mc-b0``,
+                                               ``l2mc_1300``           failure flag, with the B0     ``l2mc_1300-b0``
+                                                                       lanes
+===============  ============================  ======================  ============================  ========================
+
+The first run of each pair signs the layout off at 1.2 GHz, the second the
+same layout at 1.3 GHz.
 
 Each level's folder holds the files below, where ``LEVEL`` is the level's
 name.
@@ -136,14 +156,21 @@ File                                                 Content
 ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``  timing models at SS, TT and FF
 ``LEVEL.v``                                          final netlist
 ``LEVEL.spef``                                       parasitics of sign-off's extraction (section 5.2)
-``constraints/LEVEL_func.sdc``, ``_shift.sdc``       constraints of the functional and scan shift modes
-``signoff/report.json``                              sign-off report: verdict, figures, every check and its items
-``signoff/timing/MODE/CORNER/*.rpt``                 worst setup and hold paths of each mode at SS, TT and FF
-``signoff/ir/VDD.log``, ``VSS.log``                  static drop of each rail
+``constraints/LEVEL_MODE_1200.sdc``                  constraints of mode ``func`` or ``shift`` at the 1.2 GHz grade
+``constraints/LEVEL_MODE_1300.sdc``                  the same constraints at the 1.3 GHz grade
+``signoff/report.json``                              sign-off report at 1.2 GHz: verdict, figures, every check and its items
+``signoff/timing/MODE/CORNER/*.rpt``                 worst setup and hold paths of each mode at SS, TT and FF, at 1.2 GHz
+``signoff/ir/VDD.log``, ``VSS.log``                  static drop of each rail at 1.2 GHz
+``signoff_1300/``                                    the same reports of the same layout's sign-off at 1.3 GHz
 ===================================================  ===========================================================
 
+Each constraint file is the project's file for its level and mode, with
+``set ::L2MC_GRADE`` and the grade in its first lines (section 2), so the
+two grades' files differ only there. The models, the netlist, the SPEF and
+the layout are the same at both grades.
+
 Each revision's ``summary.txt`` is generated with the copy. It gives each
-level's sign-off run, its verdict and the checks that did not pass, and
+level's two sign-off runs, their verdicts and the checks that did not pass, and
 lists every file with its size and SHA-256. The copy fails, and leaves no
 folder, if a file is missing, if a level's GDS, DEF or constraints differ
 from those that its sign-off run read, or if a run's verdict is other than
@@ -203,6 +230,14 @@ holds several corners mixes their latencies in the generated ``axi_clk``.
 6 Power grid
 ============
 
+Release 1.2 (run 019) changes the figures below: the block draws 199.2 mW
+at 1.2 GHz and 215.4 mW at 1.3 GHz on the bench's workload (a lane 46.0
+and 49.8 mW, the update partition 8.4 and 9.0 mW), and the top's grid drops
+0.71% (VDD) and 0.76% (VSS) at 1.2 GHz and 0.77% and 0.82% at 1.3 GHz by
+``make top-drop``; the lane's grid 0.48% and 0.52%, the update partition's
+0.39% and 0.42% by sign-off. All are estimates on the SRAMs' stated powers.
+The tables of this section give release 1.1's figures (run 015).
+
 The block's supply pins are its M9 straps, 2.0 um wide, each net's at a
 pitch of 10.8 um over the whole die (Dandenong-L2MC implementation plan,
 section 8). The drop was analysed with the chip grid feeding each strap
@@ -248,6 +283,13 @@ workload with more updates draws more.
 
 7 Revision B0
 =============
+
+In release 1.2 (run 019), B0 was made again on the rebuilt A0: ``l2mc_lane-b0``
+and ``l2mc_lane_1300-b0`` PASS, ``l2mc-b0`` and ``l2mc_1300-b0`` OPEN on the
+drop's 'tool:' rows only, setup +26.5 ps (1.2 GHz) and +4.5 ps (1.3 GHz),
+hold +3.9 ps; the changed paths keep 82.6 ps (merge) and 233.4 ps (status
+read) at 769 ps by flat timing; 2 spares in each lane and 26 in the top.
+The table at the end of this section gives release 1.1's figures (run 015).
 
 B0 is A0 with two changes, each made in metal from spare cells placed in A0
 (Dandenong-L2MC interface specification, section 9). The lane change is

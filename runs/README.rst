@@ -445,6 +445,126 @@ cause and the fix.
      - 0
      - 21,356
      - 2,747.5 cells
+   * - 016
+     - ``l2mc_lane``
+     - release 1.1 layout, sign-off timing at 769 ps
+     - +4.6
+     - 0
+     - +7.9
+     - 
+     - 
+     - 
+     - 
+   * - 016
+     - ``l2mc_update``
+     - release 1.1 layout, sign-off timing at 769 ps
+     - -25.4
+     - -369.5
+     - +12.1
+     - 
+     - 
+     - 
+     - 
+   * - 016
+     - ``l2mc``
+     - release 1.1 layout, sign-off timing at 769 ps
+     - -30.6
+     - 
+     - +3.6
+     - 
+     - 
+     - 
+     - 
+   * - 017
+     - ``l2mc_lane``
+     - flow at 769 ps, sign-off timing at 769 ps
+     - +15.4
+     - 0
+     - +8.2
+     - 
+     - 
+     - 
+     - 
+   * - 017
+     - ``l2mc_update``
+     - flow at 769 ps, sign-off timing at 769 ps
+     - +18.3
+     - 0
+     - +12.8
+     - 
+     - 
+     - 
+     - 
+   * - 017
+     - ``l2mc``
+     - attempt 1, flow at 769 ps, sign-off timing at 769 ps
+     - -25.7
+     - -743.8
+     - -33.0
+     - 
+     - 
+     - 
+     - 
+   * - 017
+     - ``l2mc``
+     - attempt 4, partitions' trunk, west tree, sign-off timing at 769 ps
+     - +4.5
+     - 0
+     - +3.9
+     - 
+     - 
+     - 
+     - 
+   * - 018
+     - ``l2mc_lane``
+     - release 1.2, sign-off PASS at 1.2 GHz (clean clone); other runs stopped
+     - +15.4
+     - 0
+     - +8.2
+     - 
+     - 
+     - 
+     - 
+   * - 018
+     - ``l2mc_update``
+     - release 1.2, sign-off PASS at 1.2 GHz; FAIL at 1.3 GHz (workload period)
+     - +18.3
+     - 0
+     - +12.8
+     - 
+     - 
+     - 
+     - 
+   * - 019
+     - ``l2mc_lane``
+     - release 1.2, sign-off PASS at both grades (clean clone, A0 and B0)
+     - +15.4
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 
+     - 
+   * - 019
+     - ``l2mc_update``
+     - release 1.2, sign-off PASS at both grades
+     - +18.3
+     - 0
+     - +12.8
+     - 
+     - 0
+     - 
+     - 
+   * - 019
+     - ``l2mc``
+     - release 1.2, sign-off OPEN (tool) at both grades, A0 and B0; 1.3 GHz figures
+     - +4.5
+     - 0
+     - +3.9
+     - 
+     - 0
+     - 
+     - 
 
 2 RTL freeze
 ============
@@ -474,3 +594,7 @@ outlines stay as the specified utilization gave them at placement:
    013_release
    014_sram_clock_gating
    015_release
+   016_release_1_1_at_1300
+   017_closure_1300
+   018_release_1_2_first
+   019_release_1_2

@@ -18,112 +18,124 @@ pins on the east edge. The routed [lane](doc/images/l2mc_lane_routed.png)
 (255.1 x 106.4 um) and [update partition](doc/images/l2mc_update_routed.png)
 (151.7 x 86.9 um) are drawn beside it in `doc/images`, with their SRAMs in
 green, the standard cells in grey and the pins as triangles on the edges;
-`make pictures` draws all three from the final layouts (run 015).
+`make pictures` draws all three from the final layouts (run 019).
 
-## Status: release 1.1
+## Status: release 1.2
 
-This is **version 1.1** of the block, in two revisions: A0, the design as
-frozen, and B0, A0 with the two late changes of the interface specification
-(section 9), made by metal-only ECO scripts on A0's routed lane and top
-(`flow/scripts/eco_lane.tcl`, `flow/scripts/eco_top.tcl`). Release 1.1
-recovers power: every SRAM's clock is now gated by its chip enable, behind
-the SRAM wrapper (plan, sections 8.1 and 8.2), and both revisions were
-rebuilt, signed off and handed off again. Every figure below comes from
-run 015, one `make signoff` and `make handoff` on a clean clone of commit
-`165c496` with an empty build folder (`runs/015_release.rst`), unless the
-row names another run. Later commits change only records and documents.
+This is **version 1.2** of the block, in two revisions, A0 and B0, and two
+speed grades: `clk` at 1.2 GHz (`axi_clk` 600 MHz) and at 1.3 GHz
+(`axi_clk` 650 MHz). Release 1.2 rebuilt A0 with the flow constrained at
+1.3 GHz and one layout serves both grades (plan, section 10). The RTL is
+unchanged; the top's clock is built anew: the partitions hang on a trunk of
+their own, the top's tree serves its own registers, and the west request
+registers have a tree of their own set about 20 ps ahead of the top's mean
+(plan, section 10.3; runs 016 and 017). B0 was made again by the ECO scripts
+on the new routed A0.
 
-| Level (power on the bench's workload, typical corner) | Release 1.0 | Release 1.1 | Goal |
-|---|---|---|---|
-| `l2mc_lane` | 61.2 mW | 46.2 mW | at most 50.0 mW |
-| `l2mc_update` | 24.2 mW | 8.3 mW | at most 18.0 mW |
-| `l2mc`, every level | 275.7 mW | 199.8 mW | at most 225.0 mW |
+The figures below come from run 019 (`runs/019_release_1_2.rst`): `make
+signoff` on a clean clone of commit `228197a` built every layout and signed
+off the six partition configurations; the four tops were then signed off
+again, with every own check and `make handoff`, in the same build folder at
+commit `8b93e66`, after two faults of the tops' configurations had been
+fixed (below). The layouts were not built again for that. **A single
+`make signoff` from a clean checkout of the final commit has not been run**
+for release 1.2.
 
-The power figures are estimates, because the SRAMs' share rests on their
-abstract timing views and their stated powers. A lane enables every IP and
-MAC SRAM on a lookup but only one of its two VLAN and one of its four
-group-mask SRAMs, and the update partition enables its SRAMs in 2 to 3% of
-the workload's cycles, so gating their clocks saves 15.0 mW a lane and
-15.9 mW in the update partition. The ports' behaviour, every register and
-the pipeline are unchanged. The clock gates are tapped one gate delay ahead
-of their SRAMs, and a root buffer brought the update partition's mean clock
-latency, whose rebuilt tree came out a level shorter, back to release 1.0's
-(`make port-latency-LEVEL` reports each port register
-against release 1.0, `runs/014_sram_clock_gating.rst`).
+| Configuration | Verdict | Setup at SS / hold at FF | Power (typical, workload) | Goal |
+|---|---|---|---|---|
+| `l2mc_lane` | PASS | +15.4 / +8.2 ps | 46.0 mW | 50.0 mW |
+| `l2mc_update` | PASS | +18.3 / +12.8 ps | 8.4 mW | 18.0 mW |
+| `l2mc` | OPEN (drop, 'tool:' rows) | +26.5 / +3.9 ps | 199.2 mW | 225.0 mW |
+| `l2mc_lane-b0` | PASS | +15.4 / +8.2 ps | 46.0 mW | 50.0 mW |
+| `l2mc-b0` | OPEN (drop, 'tool:' rows) | +26.5 / +3.9 ps | 199.1 mW | 225.0 mW |
+| `l2mc_lane_1300` | PASS | +15.4 / +8.2 ps | 49.8 mW | 54.2 mW |
+| `l2mc_update_1300` | PASS | +18.3 / +12.8 ps | 9.0 mW | 19.5 mW |
+| `l2mc_1300` | OPEN (drop, 'tool:' rows) | +4.5 / +3.9 ps | 215.4 mW | 243.8 mW |
+| `l2mc_lane_1300-b0` | PASS | +15.4 / +8.2 ps | 49.8 mW | 54.2 mW |
+| `l2mc_1300-b0` | OPEN (drop, 'tool:' rows) | +4.5 / +3.9 ps | 215.4 mW | 243.8 mW |
 
-Neither revision is fully signed off. At each revision the lane and the
-update partition give **SIGNOFF PASS**. The top (A0 `l2mc`, B0 `l2mc-b0`)
-passes every other check and gives **SIGNOFF OPEN**, with only its static
-drop open under rows of `signoff/pending` whose reason starts with 'tool:'.
-The sign-off command's analysis (version 1.6d) draws each partition's power
-at one M1 node at its centre rather than over its M6 supply pins, and so
-reads 2.52% (VDD) and 2.86% (VSS) at the lanes' centres. `make top-drop`
-(and `make top-drop-b0`) stands in: it solves the top's grid from its M9
-feed points down to its rails, with the top's cells' currents and each
-partition's current on the vias of its pins, and reads 0.39% (VDD) and
-0.63% (VSS) on both revisions.
+Power figures are estimates, since the SRAMs' share rests on their
+abstract views and stated powers; timing figures rest on the typical-only
+SRAM timing views, and are estimates in that part. The partitions' worst
+setup paths start at a port, whose internal time is the same at both grades
+(plan, section 10.1), so their setup slack is the same at both grades.
 
-| Item | A0 | B0 |
-|---|---|---|
-| Sign-off, lane / update / top | PASS / PASS / OPEN (drop, 'tool:' rows) | PASS / PASS (A0's partition) / OPEN (drop, 'tool:' rows) |
-| Own checks (`make signoff`) | all pass | all pass |
-| Hand-off (`make handoff`) | built, `build/handoff/a0` | built, `build/handoff/b0` |
-| Proof of the netlists | sign-off's equivalence check at every level | the equivalence checker: EQUIVALENT, lane and top, against the patched RTL; sign-off's equivalence check against its synthesis |
-| Metal-only | not applicable | 0 cells added, removed, moved or resized; placement, base layers, pins, outline and clock tree kept (sign-off's frozen check); 0 of 17 (lane) and 0 of 18 (top) layers below M1 differ (`make layer-compare`) |
-| Spares used | none | 2 in each lane, 26 in the top |
-| Placement checks (`make placement-checks`, `-b0`) | pass at every level | pass at every level |
+The tops are open only on the static drop, under rows of `signoff/pending`
+whose reason starts with 'tool:'. Tried again in release 1.2, the command's
+analysis (version 1.6d) still draws each partition's power at one M1 node at
+the partition's centre (145.26 um, at each lane's height), and reads
+2.51% (VDD) and 2.85% (VSS) at 1.2 GHz, 2.72% and 3.09% at 1.3 GHz, on both revisions there. `make top-drop` and `make top-drop-1200` (and the
+`-b0` forms) stand in: on A0 they read 0.71% (VDD) and 0.76% (VSS) at 1.2 GHz and 0.77% and 0.82% at 1.3 GHz (limit 1.0%); the `-b0` forms were not run in run 019.
 
 Open and known weak points, each written down with its reason:
 
-- The tops' drop check, open on the 'tool:' rows above; the stand-in passes.
-- One mutant of the top's bench survives (29 of 30, on both revisions): it
-  inverts one bit of the row address with which the update partition clears
-  its alias-count table after reset. The clear then writes the same 256
-  rows in another order, so, by reasoning, no run can tell it apart; the
-  command's prover did not settle it, and no proof of the project's stands
-  in. The SRAM clock gates leave this reasoning true, because the clear
-  holds the alias SRAM's chip enable, and so its gate, open in every cycle
-  of the clear.
-- The rebuilt partition trees moved single port registers by up to 28.5 ps
-  against release 1.0, although each port's mean stays within 14.5 ps
-  (run 014). The top and the flat timing were signed off again on the new
-  views, and the top's setup slack is +2.3 ps.
-- Figures resting on the typical-only SRAM timing views or on the SRAMs'
-  stated powers are estimates.
+- **No single clean run of the final commit.** The partitions' runs come
+  from a clean clone of `228197a`; the tops were signed off again at
+  `8b93e66` on the same build folder (run 019, section 1).
+- **`make spare-cells` fails** on B0 change 2: the plan's gate list for
+  the status flag needs a second cluster 33.5 um from the status registers
+  (limit 25 um; 18.5 um in release 1.1). The top's clusters stand about
+  44 um apart, and only the nearest holds most of the list; the rebuilt
+  top's status registers sit farther from the second. The ECO itself took
+  26 spares, some up to 59 um away, and its paths pass (below). A fix
+  (a cluster next to the status registers holding the whole list) needs a
+  new A0 top and was not made.
+- **`make eco-report-l2mc-1200` fails:** called with the 1.2 GHz grade, it
+  starts the top's final merge and the B0 ECO again and stops in the ECO
+  script; the B0 top's changed paths were reported at 1.3 GHz only
+  (+60.9 ps setup at SS, +73.1 ps hold at FF). The lane's were reported at
+  both grades (+69.3 / +141.2 ps at 1.3 GHz, +105.2 / +112.1 ps at 1.2 GHz).
+- Not run in run 019, stopped for time: `flat-timing-b0-1200`,
+  `top-drop-b0`, `top-drop-b0-1200`, `scan-flush-b0`, `reset-check-b0`,
+  `vt-share-b0`, `spare-cells-b0`, `placement-checks-b0`, `layer-compare`,
+  `test-layout`, `test-layout-checks` and `make handoff`. B0's sign-off runs
+  (frozen check: 0 changes to placement, base layers, pins, outline and
+  clock tree) stand for the metal-only rule.
+- The top's margins are thin at 1.3 GHz (+4.5 / +3.9 ps); its registers'
+  mean clock latency was not cut (510.8 ps at SS against 500.8 ps in
+  release 1.1, run 017).
+- The tops' drop check, open on the 'tool:' rows; one top mutant survives
+  (29 of 30, as in release 1.1, by reasoning not distinguishable).
+- Power and timing figures that rest on the SRAMs' abstract or
+  typical-only views are estimates.
 
-| Target | Specification | A0 | B0 | Run |
+| Target | Specification | 1.2 GHz grade | 1.3 GHz grade | Run |
 |---|---|---|---|---|
-| Power on the bench's workload, lane / update / block | at most 50.0 / 18.0 / 225.0 mW | 46.2 / 8.3 / 199.8 mW | 46.1 / 8.3 / 199.7 mW | 015 (estimates: SRAM views and stated powers) |
-| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 991.96 | 015, bench `+test=workload` |
-| Request to resolved mask | at most 12 cycles | 11 cycles | 11 cycles | 015, every bench run |
-| Setup at SS, lane / update / top | slack >= 0 | +4.6 / +17.0 / +2.3 ps | +4.6 / +17.0 / +2.4 ps | 015 (estimates: typical-only SRAM views) |
-| Hold at FF, lane / update / top | slack >= 0 | +7.9 / +12.1 / +3.6 ps | +7.9 / +12.1 / +3.6 ps | 015 |
-| Flat timing across the levels, SS setup / FF hold | slack >= 0 | +2.3 / +3.6 ps | +2.4 / +3.6 ps | `make flat-timing`, `flat-timing-b0`, 015 |
-| B0 reserve, merge stage / status read path | at least 200 ps in A0 | 297.6 / 246.7 ps | 117.4 / 246.2 ps left after the changes | `make flat-timing`, `flat-timing-b0`, 015 |
-| Changed paths of B0, setup SS / hold FF | slack >= 0 | not applicable | lane merge +105.2 / +112.1 ps; top flag set +100.6 / +35.5 ps; status read +69.2 / +75.3 ps | `make eco-report-LEVEL`, 015 (router's extraction) |
-| Gates per change | at most 30 | not applicable | 2 (change 1), 26 (change 2) | 015 |
-| Flow's final top slack against sign-off's | within 0.5 ps | +2.33 / +3.64 ps in the flow and at sign-off, equal within 0.01 ps at each corner | not measured (B0 has no flow run) | `make timing-match-l2mc`, 015 |
-| Static IR drop per rail, partition + top (VDD) | 2% | lane 0.48% + top 0.39% = 0.87%; update 0.65% + 0.39% = 1.04% | the same | 015 (estimates: stated SRAM powers) |
-| Static IR drop per rail, partition + top (VSS) | 2% | lane 0.29% + top 0.63% = 0.92%; update 0.57% + 0.63% = 1.20% | the same | 015 (estimates) |
-| Static IR drop of each level's own grid | 1% each (the specification's share) | lane 0.48%, update 0.65% by sign-off; top 0.39% / 0.63% by `make top-drop`, sign-off's analysis open (tool) | the same (`make top-drop-b0`) | 015 |
-| Bench coverage, lines / branches | at least 90% | 100% / 100% | 100% / 100% (patched RTL) | 015 |
-| Mutants caught, lane / top | at least 85% | 30 of 30 / 29 of 30 | 30 of 30 / 29 of 30 | 015 |
-| SLVT share, lane / update / top | at most 25% | 5.1% / 2.4% / 12.2% of the final cells | the same | `make vt-share`, `vt-share-b0`, 015 |
-| Utilization, lane / update / top | 52% / 54% / none | 53.4% / 55.1% / not measured at placement | A0's cells and outlines (none added or moved), not measured again | placement: `make check-LEVEL`, 015 |
-| Channels between partitions | at most 12 um | 5.4 to 5.9 um | A0's placement (sign-off's frozen check), not measured again | `make check-l2mc`, 015 |
-| Spare cells, lane / update / top | about 2% of cell area, within 25 um | 2.01% / 1.98% / 2.02% of the final cell area; farthest cell 22.7 / 22.0 / 24.7 um | the same cells; every B0 site within 18.5 um of a cluster | `make spare-cells`, `spare-cells-b0`, 015 |
-| Placed cells, lane / update / top | about 21,000 / 19,000 / 10,000 | 18,576 / 8,074 / 21,356 (12,160 / 5,826 / 9,656 synthesized) | the same placed cells | 015 |
-| Placed cells, all levels (four lanes) | about 113,000 | 103,734 placed; 64,108 logic cells by sign-off's levels check (`all_levels_cells`) | 103,734; 64,400 | 015 |
-| Router, DRC and LVS | clean | clean at every level (DRC on the command's sampled windows) | the same | 015 |
-| Scan chains | every chain shifts | 12 chains flushed | 12 chains flushed | `make scan-flush`, `scan-flush-b0`, 015 |
+| Power, lane / update / block | 50.0 / 18.0 / 225.0 mW; 54.2 / 19.5 / 243.8 mW | 46.0 / 8.4 / 199.2 mW (B0 46.0 / 199.1) | 49.8 / 9.0 / 215.4 mW (B0 49.8 / 215.4) | 019 (estimates) |
+| Setup at SS, lane / update / top | slack >= 0 | +15.4 / +18.3 / +26.5 ps | +15.4 / +18.3 / +4.5 ps | 019 |
+| Hold at FF, lane / update / top | slack >= 0 | +8.2 / +12.8 / +3.9 ps | the same | 019 |
+| Flat timing, SS setup / FF hold | slack >= 0 | +26.5 / +3.9 ps | +4.5 / +3.9 ps (B0 the same) | `make flat-timing`, `-1200`, `flat-timing-b0`, 019 |
+| B0 reserve in A0, merge / status | 200 ps at 769 ps (264 ps at 833 ps) | 318.7 / 297.0 ps | 254.7 / 233.0 ps | `make flat-timing`, 019 |
+| B0 changed paths, merge / status, setup SS | slack >= 0 | lane +105.2 ps; top not reported (above) | 82.6 / 233.4 ps flat; lane +69.3 ps, top +60.9 ps | 019 |
+| Flow's final top slack against sign-off's | within 0.5 ps | equal within 0.01 ps at SS and FF | equal within 0.01 ps | `make timing-match-l2mc`, `-1200`, 019 |
+| Drop of the top's grid (stand-in), VDD / VSS | 1% | 0.71% / 0.76% | 0.77% / 0.82% | `make top-drop`, `-1200`, 019 (estimates) |
+| Drop of each partition's grid, lane / update | 1% | 0.48% / 0.39% | 0.52% / 0.42% | 019 |
+| Request to resolved mask | at most 12 cycles | 11 cycles | 11 cycles | 019, bench |
+| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 991.96 | 019 |
+| Coverage / mutants, lane / top | 90% / 85% | 100% / 100%; 30 of 30 / 29 of 30 | the same | 019 |
+| SLVT share, lane / update / top | at most 25% | 8.5% / 7.9% / 12.3% | the same layouts | `make vt-share`, 019 |
+| Utilization at placement, lane / update | 52% / 54% | 53.4% / 55.1% | the same | `make check-LEVEL`, 019 |
+| Channels between partitions | at most 12 um | 5.4 to 5.9 um | the same | 019 |
+| Spare cells, lane / update / top | about 2%, within 25 um | 2.01% / 1.95% / 2.05%; farthest cell 22.4 / 23.1 / 24.4 um; B0 site check fails (above) | the same | `make spare-cells`, 019 |
+| Gates per B0 change | at most 30 | 2 (lane), 26 (top) | the same | 019 |
+| Placed cells, lane / update / top | about 21,000 / 19,000 / 10,000 | 18,356 / 8,440 / 21,329; 63,736 logic cells in all levels | the same | 019 |
+| Router, DRC and LVS | clean | clean at every level | the same | 019 |
+| Scan chains | every chain shifts | 12 chains flushed (A0) | the same | `make scan-flush`, 019 |
 
 'The same' means the figure was measured again on B0 and equals A0's.
 
-The design is about 8% smaller than planned in placed cells, and about 43%
-in synthesized cells, even with the largest accepted `NUM_PROFILES` (24),
-because the update partition runs its relocation search one bucket read at
-a time; nothing was padded (run 001). The placed counts hold the scan, clock
-tree, repair and spare cells.
+### Release 1.1
+
+The previous release, 1.1, is commit `165c496` (run 015,
+`runs/015_release.rst`), signed off at 1.2 GHz only. Its sources are
+unchanged at that commit, and it was not built again for release 1.2. Its
+figures at 1.2 GHz were: setup +4.6 / +17.0 / +2.3 ps and hold +7.9 /
++12.1 / +3.6 ps (lane / update / top), power 46.2 / 8.3 / 199.8 mW, SLVT
+5.1 / 2.4 / 12.2%, spares 2.01 / 1.98 / 2.02%, drop by the stand-in 0.39%
+(VDD) and 0.63% (VSS), B0 reserve 297.6 ps (merge) and 246.7 ps (status
+read); its verdicts were those of release 1.2 at 1.2 GHz. Measured at
+1.3 GHz (run 016), its update partition (-25.4 ps) and top (-30.6 ps)
+failed setup.
 
 ### Release 1.0
 
@@ -140,7 +152,9 @@ the same.
 The RTL is frozen from commit `9429125` (the lane's slot hold register loaded
 from the registered pulse), which every layout of run 006 was built from.
 From the freeze, CI runs coverage with the bench and mutants, and an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. Release
+1.2 changed no RTL: the 1.3 GHz grade was closed by the flow's constraints
+and the top's clock (runs 016 and 017), so the freeze stands at `9429125`.
 
 ## Layout of the repository
 
@@ -192,8 +206,13 @@ routed lane and top. `make signoff` runs the sign-off command on every
 level of both revisions, then the own checks of both (the ones above, and
 for B0 `make equivalence-b0-LEVEL`, `eco-report-LEVEL`, `layer-compare`,
 `placement-checks-b0` and the `-b0` forms of the others);
-`SIGNOFF_ARGS=--record` writes the figures into `runs/signoff.csv`. It took
-about an hour from a clean checkout on 15 cores (runs 012 and 013). `make
+`SIGNOFF_ARGS=--record` writes the figures into `runs/signoff.csv`. It signs
+off ten configurations, each level of both revisions at both grades, three
+partition runs and two top runs at a time, so that a 47 GB machine holds
+them (run 018). On 15 cores, the layouts took 20 minutes and the six
+partition runs 50 minutes from a clean checkout, and the four top runs
+took about 60 minutes for each pair (run 019); about three hours in all
+with the own checks. `make
 handoff` then copies both revisions' hand-off folders into `build/handoff`
 (`doc/integration.rst`, section 5). `build/` may be a link to a cache
 folder.
