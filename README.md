@@ -7,7 +7,7 @@ tables of IP groups with SEC-DED, a MAC-group table for IP misses, a VLAN
 table and router-port profiles. An update partition inserts and relocates
 entries and broadcasts every table write to the lanes. Software programs the
 tables through an AXI4-Lite register port. The block is built in ASAP7 at
-1.2 GHz, as a top level holding four hardened lanes and one hardened update
+1.2 GHz and 1.3 GHz, as a top level holding four hardened lanes and one hardened update
 partition, with 53 SRAMs.
 
 <img src="doc/images/l2mc_routed.png" alt="Routed top level" width="240">
