@@ -21,8 +21,12 @@ NUM_CORES          ?= 4
 # ===========================================================================
 
 # The constraints serve the 1.2 GHz grade (1200) and the 1.3 GHz grade
-# (1300), selected by L2MC_GRADE. The flow builds at 1.3 GHz; sign-off
+# (1300), selected by L2MC_GRADE. The flow builds every layout at one grade,
+# FLOW_GRADE, whatever L2MC_GRADE says: L2MC_GRADE names only the grade at
+# which a report or an own check judges the layouts, so that a check at
+# 1200 reads the layouts built at 1300 and builds none again. Sign-off
 # judges each layout at both grades (its configurations set the grade).
+FLOW_GRADE         := 1300
 export L2MC_GRADE  ?= 1300
 
 # ===========================================================================
@@ -63,7 +67,7 @@ SDC_FLOW           = $(FLOW_BUILD)/$(1)/flow_func.sdc
 SDC_GRADE          = $(FLOW_BUILD)/$(1)/grade_func.sdc
 # the first lines of each copy that the flow reads: a copy names its grade,
 # so that a stage is redone when the grade changes
-SDC_GRADE_LINES    = echo '\# flow copy: the grade that the flow builds at'; echo 'set ::L2MC_GRADE $(L2MC_GRADE)';
+SDC_GRADE_LINES    = echo '\# flow copy: the grade that the flow builds at'; echo 'set ::L2MC_GRADE $(FLOW_GRADE)';
 SDC_LAYOUT         = $(if $(filter $(1),$(FLOW_PLACED_LEVELS)),$(call SDC_FLOW,$(1)),$(call SDC_GRADE,$(1)))
 
 # ===========================================================================
