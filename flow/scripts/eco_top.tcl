@@ -30,11 +30,13 @@ set status_next  [lmap flop $status_flops { eco_pin_net $flop D }]
 # The status register loads a command's result where its load term is high.
 # Each next-state gate is an AND-OR of a hold term, which takes the
 # register's own output, and a load term, which takes the new value and the
-# load enable. Synthesis may put a buffer or an inverter after such a gate
-# (release 1.2 has one of each, on bits 3 and 1), so only the bits whose D
-# pin is driven by a gate of more inputs are read. Of the nets common to
-# those gates, looked at through buffers, the load enable is outside the
-# product term that holds the register's own output.
+# load enable. Synthesis may put an inverter after such a gate, and repair
+# buffers between it and the D pin (the top of run 020 has a buffer on bits
+# 0, 2 and 3 and an inverter on bit 1), so each D net is followed back
+# through buffers, and only the bits whose D pin is then driven by a gate of
+# more inputs are read. Of the nets common to those gates, looked at through
+# buffers, the load enable is outside the product term that holds the
+# register's own output.
 proc eco_through_buffers { net } {
   while { [regexp {^(BUF|HB)} [[[eco_driver $net] getMaster] getName]] } {
     set net [[[eco_driver $net] findITerm A] getNet]
@@ -50,9 +52,12 @@ proc eco_gate_inputs { gate } {
   }
   return $inputs
 }
+proc eco_next_gate { flop } {
+  return [eco_driver [eco_through_buffers [eco_pin_net $flop D]]]
+}
 set gated {}
 foreach flop $status_flops {
-  if { [llength [eco_gate_inputs [eco_driver [eco_pin_net $flop D]]]] > 1 } {
+  if { [llength [eco_gate_inputs [eco_next_gate $flop]]] > 1 } {
     lappend gated $flop
   }
 }
@@ -61,7 +66,7 @@ if { [llength $gated] < 2 } {
 }
 set common ""
 foreach flop $gated {
-  set names [lsort -unique [lmap input [eco_gate_inputs [eco_driver [eco_pin_net $flop D]]] { [lindex $input 1] getName }]]
+  set names [lsort -unique [lmap input [eco_gate_inputs [eco_next_gate $flop]] { [lindex $input 1] getName }]]
   if { $flop eq [lindex $gated 0] } {
     set common $names
   } else {
@@ -70,7 +75,7 @@ foreach flop $gated {
 }
 set flop     [lindex $gated 0]
 set feedback [eco_pin_net $flop QN]
-set inputs   [eco_gate_inputs [eco_driver [eco_pin_net $flop D]]]
+set inputs   [eco_gate_inputs [eco_next_gate $flop]]
 set term     ""
 foreach input $inputs {
   if { [eco_source_net [lindex $input 1]] eq $feedback } {
