@@ -565,6 +565,16 @@ cause and the fix.
      - 0
      - 
      - 
+   * - 020
+     - ``l2mc``
+     - second spare cluster beside the status registers, flow's final report at 769 ps; not kept
+     - -17.3
+     - -75.1
+     - -1.6
+     - 
+     - 
+     - 
+     - 
 
 2 RTL freeze
 ============
@@ -598,3 +608,4 @@ outlines stay as the specified utilization gave them at placement:
    017_closure_1300
    018_release_1_2_first
    019_release_1_2
+   020_spare_neighbour
