@@ -575,6 +575,36 @@ cause and the fix.
      - 
      - 
      - 
+   * - 021
+     - ``l2mc_lane``
+     - release 1.2, one make signoff from a clean clone: sign-off PASS at both grades, A0 and B0
+     - +15.4
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 18,356
+     - 3,323
+   * - 021
+     - ``l2mc_update``
+     - release 1.2, clean clone: sign-off PASS at both grades
+     - +18.3
+     - 0
+     - +12.8
+     - 
+     - 0
+     - 8,440
+     - 1,247
+   * - 021
+     - ``l2mc``
+     - release 1.2, clean clone: sign-off OPEN (tool) at both grades, A0 and B0; 1.3 GHz figures
+     - +4.5
+     - 0
+     - +3.9
+     - 
+     - 0
+     - 21,329
+     - 2,723
 
 2 RTL freeze
 ============
@@ -609,3 +639,4 @@ outlines stay as the specified utilization gave them at placement:
    018_release_1_2_first
    019_release_1_2
    020_spare_neighbour
+   021_release_1_2_clean

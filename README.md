@@ -18,7 +18,7 @@ pins on the east edge. The routed [lane](doc/images/l2mc_lane_routed.png)
 (255.1 x 106.4 um) and [update partition](doc/images/l2mc_update_routed.png)
 (151.7 x 86.9 um) are drawn beside it in `doc/images`, with their SRAMs in
 green, the standard cells in grey and the pins as triangles on the edges;
-`make pictures` draws all three from the final layouts (run 019).
+`make pictures` draws all three from the final layouts (run 021).
 
 ## Status: release 1.2
 
@@ -32,14 +32,14 @@ registers have a tree of their own set about 20 ps ahead of the top's mean
 (plan, section 10.3; runs 016 and 017). B0 was made again by the ECO scripts
 on the new routed A0.
 
-The figures below come from run 019 (`runs/019_release_1_2.rst`): `make
-signoff` on a clean clone of commit `228197a` built every layout and signed
-off the six partition configurations; the four tops were then signed off
-again, with every own check and `make handoff`, in the same build folder at
-commit `8b93e66`, after two faults of the tops' configurations had been
-fixed (below). The layouts were not built again for that. **A single
-`make signoff` from a clean checkout of the final commit has not been run**
-for release 1.2.
+The figures below come from run 021 (`runs/021_release_1_2_clean.rst`):
+one `make -j2 signoff SIGNOFF_ARGS=--record` on a clean clone of commit
+`5590eb6`, with an empty build folder, built every layout of A0 and B0,
+signed off the ten configurations, ran every own check of both revisions,
+and was followed by `make handoff`: 3 hours and 1 minute on 15 cores. Every
+recorded figure equals that of run 019 (`runs/019_release_1_2.rst`), the
+first run of release 1.2, whose tops were signed off again in a reused
+build folder. Later commits change only documents.
 
 | Configuration | Verdict | Setup at SS / hold at FF | Power (typical, workload) | Goal |
 |---|---|---|---|---|
@@ -61,36 +61,37 @@ setup paths start at a port, whose internal time is the same at both grades
 (plan, section 10.1), so their setup slack is the same at both grades.
 
 The tops are open only on the static drop, under rows of `signoff/pending`
-whose reason starts with 'tool:'. Tried again in release 1.2, the command's
-analysis (version 1.6d) still draws each partition's power at one M1 node at
-the partition's centre (145.26 um, at each lane's height), and reads
-2.51% (VDD) and 2.85% (VSS) at 1.2 GHz, 2.72% and 3.09% at 1.3 GHz, on both revisions there. `make top-drop` and `make top-drop-1200` (and the
-`-b0` forms) stand in: on A0 they read 0.71% (VDD) and 0.76% (VSS) at 1.2 GHz and 0.77% and 0.82% at 1.3 GHz (limit 1.0%); the `-b0` forms were not run in run 019.
+whose reason starts with 'tool:'. Tried again in run 021, the command's
+analysis (version 1.6d) still draws each partition's power at one M1 node
+at the partition's centre (145.26 um, at each lane's height), and reads
+2.51% (VDD) and 2.85% (VSS) at 1.2 GHz, 2.72% and 3.09% at 1.3 GHz, on
+both revisions. `make top-drop` and `make top-drop-1200` (and the `-b0`
+forms) stand in: on both revisions they read 0.71% (VDD) and 0.76% (VSS)
+at 1.2 GHz and 0.77% and 0.82% at 1.3 GHz (limit 1.0%).
 
 Open and known weak points, each written down with its reason:
 
-- **No single clean run of the final commit.** The partitions' runs come
-  from a clean clone of `228197a`; the tops were signed off again at
-  `8b93e66` on the same build folder (run 019, section 1).
-- **`make spare-cells` fails** on B0 change 2: the plan's gate list for
-  the status flag needs a second cluster 33.5 um from the status registers
-  (limit 25 um; 18.5 um in release 1.1). The top's clusters stand about
-  44 um apart, and only the nearest holds most of the list; the rebuilt
-  top's status registers sit farther from the second. The ECO itself took
-  26 spares, some up to 59 um away, and its paths pass (below). A fix
-  (a cluster next to the status registers holding the whole list) needs a
-  new A0 top and was not made.
-- **`make eco-report-l2mc-1200` fails:** called with the 1.2 GHz grade, it
-  starts the top's final merge and the B0 ECO again and stops in the ECO
-  script; the B0 top's changed paths were reported at 1.3 GHz only
-  (+60.9 ps setup at SS, +73.1 ps hold at FF). The lane's were reported at
-  both grades (+69.3 / +141.2 ps at 1.3 GHz, +105.2 / +112.1 ps at 1.2 GHz).
-- Not run in run 019, stopped for time: `flat-timing-b0-1200`,
-  `top-drop-b0`, `top-drop-b0-1200`, `scan-flush-b0`, `reset-check-b0`,
-  `vt-share-b0`, `spare-cells-b0`, `placement-checks-b0`, `layer-compare`,
-  `test-layout`, `test-layout-checks` and `make handoff`. B0's sign-off runs
-  (frozen check: 0 changes to placement, base layers, pins, outline and
-  clock tree) stand for the metal-only rule.
+- **`make spare-cells` and `make spare-cells-b0` fail** on B0 change 2
+  (run 021): the plan's gate list for the status flag needs a second
+  cluster 33.5 um from the status registers (limit 25 um; 18.5 um in
+  release 1.1). The top's clusters stand about 44 um apart, and only the
+  nearest holds most of the list; the rebuilt top's status registers sit
+  farther from the second. The ECO itself took 26 spares, some up to
+  59 um away, and its paths pass (below). The fix, one more cluster next
+  to the status registers (`SPARE_NEIGHBOUR = 1`), was tried in run 020:
+  it passes this check, but the rebuilt top's clock tree came out
+  otherwise and the top missed 1.3 GHz (-17.3 ps setup, -1.6 ps hold in
+  the flow's final report). It is off, and the check stays a listed miss
+  until the next base-layer build closes the top with it.
+- `make eco-report-l2mc-1200`, which in run 019 built the layouts again
+  at 1.2 GHz and stopped in the B0 ECO, reports on the signed-off layout
+  since commits `13729e6` and `d8b03a7` (run 020): in run 021 the B0
+  top's changed paths keep +124.9 ps of setup at SS and +73.1 ps of hold
+  at FF at 1.2 GHz, +60.9 / +73.1 ps at 1.3 GHz; the lane's +133.3 /
+  +141.2 ps and +69.3 / +141.2 ps.
+- Every own check of both revisions ran in run 021, `layer-compare` (no
+  difference below M1 at the lane and the top) and `placement-checks-b0`
+  (no placed cell changed or gained) among them, and `make handoff`.
 - The top's margins are thin at 1.3 GHz (+4.5 / +3.9 ps); its registers'
   mean clock latency was not cut (510.8 ps at SS against 500.8 ps in
   release 1.1, run 017).
@@ -101,26 +102,27 @@ Open and known weak points, each written down with its reason:
 
 | Target | Specification | 1.2 GHz grade | 1.3 GHz grade | Run |
 |---|---|---|---|---|
-| Power, lane / update / block | 50.0 / 18.0 / 225.0 mW; 54.2 / 19.5 / 243.8 mW | 46.0 / 8.4 / 199.2 mW (B0 46.0 / 199.1) | 49.8 / 9.0 / 215.4 mW (B0 49.8 / 215.4) | 019 (estimates) |
-| Setup at SS, lane / update / top | slack >= 0 | +15.4 / +18.3 / +26.5 ps | +15.4 / +18.3 / +4.5 ps | 019 |
-| Hold at FF, lane / update / top | slack >= 0 | +8.2 / +12.8 / +3.9 ps | the same | 019 |
-| Flat timing, SS setup / FF hold | slack >= 0 | +26.5 / +3.9 ps | +4.5 / +3.9 ps (B0 the same) | `make flat-timing`, `-1200`, `flat-timing-b0`, 019 |
-| B0 reserve in A0, merge / status | 200 ps at 769 ps (264 ps at 833 ps) | 318.7 / 297.0 ps | 254.7 / 233.0 ps | `make flat-timing`, 019 |
-| B0 changed paths, merge / status, setup SS | slack >= 0 | lane +105.2 ps; top not reported (above) | 82.6 / 233.4 ps flat; lane +69.3 ps, top +60.9 ps | 019 |
-| Flow's final top slack against sign-off's | within 0.5 ps | equal within 0.01 ps at SS and FF | equal within 0.01 ps | `make timing-match-l2mc`, `-1200`, 019 |
-| Drop of the top's grid (stand-in), VDD / VSS | 1% | 0.71% / 0.76% | 0.77% / 0.82% | `make top-drop`, `-1200`, 019 (estimates) |
-| Drop of each partition's grid, lane / update | 1% | 0.48% / 0.39% | 0.52% / 0.42% | 019 |
-| Request to resolved mask | at most 12 cycles | 11 cycles | 11 cycles | 019, bench |
-| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 991.96 | 019 |
-| Coverage / mutants, lane / top | 90% / 85% | 100% / 100%; 30 of 30 / 29 of 30 | the same | 019 |
-| SLVT share, lane / update / top | at most 25% | 8.5% / 7.9% / 12.3% | the same layouts | `make vt-share`, 019 |
-| Utilization at placement, lane / update | 52% / 54% | 53.4% / 55.1% | the same | `make check-LEVEL`, 019 |
-| Channels between partitions | at most 12 um | 5.4 to 5.9 um | the same | 019 |
-| Spare cells, lane / update / top | about 2%, within 25 um | 2.01% / 1.95% / 2.05%; farthest cell 22.4 / 23.1 / 24.4 um; B0 site check fails (above) | the same | `make spare-cells`, 019 |
-| Gates per B0 change | at most 30 | 2 (lane), 26 (top) | the same | 019 |
-| Placed cells, lane / update / top | about 21,000 / 19,000 / 10,000 | 18,356 / 8,440 / 21,329; 63,736 logic cells in all levels | the same | 019 |
-| Router, DRC and LVS | clean | clean at every level | the same | 019 |
-| Scan chains | every chain shifts | 12 chains flushed (A0) | the same | `make scan-flush`, 019 |
+| Power, lane / update / block | 50.0 / 18.0 / 225.0 mW; 54.2 / 19.5 / 243.8 mW | 46.0 / 8.4 / 199.2 mW (B0 46.0 / 199.1) | 49.8 / 9.0 / 215.4 mW (B0 49.8 / 215.4) | 021 (estimates) |
+| Setup at SS, lane / update / top | slack >= 0 | +15.4 / +18.3 / +26.5 ps | +15.4 / +18.3 / +4.5 ps | 021 |
+| Hold at FF, lane / update / top | slack >= 0 | +8.2 / +12.8 / +3.9 ps | the same | 021 |
+| Flat timing, SS setup / FF hold | slack >= 0 | +26.5 / +3.9 ps (B0 the same) | +4.5 / +3.9 ps (B0 the same) | `make flat-timing`, `-1200`, `flat-timing-b0`, `-1200`, 021 |
+| B0 reserve in A0, merge / status | 200 ps at 769 ps (264 ps at 833 ps) | 318.7 / 297.0 ps | 254.7 / 233.0 ps | `make flat-timing`, 021 |
+| B0 changed paths, merge / status, setup SS | slack >= 0 | 146.6 / 297.4 ps flat; lane +133.3 ps, top +124.9 ps | 82.6 / 233.4 ps flat; lane +69.3 ps, top +60.9 ps | `make flat-timing-b0`, `-1200`, `eco-report-LEVEL`, 021 |
+| Flow's final top slack against sign-off's | within 0.5 ps | equal within 0.01 ps at SS and FF | equal within 0.01 ps | `make timing-match-l2mc`, `-1200`, 021 |
+| Drop of the top's grid (stand-in), VDD / VSS | 1% | 0.71% / 0.76% (B0 the same) | 0.77% / 0.82% (B0 the same) | `make top-drop`, `-1200`, `-b0`, 021 (estimates) |
+| Drop of each partition's grid, lane / update | 1% | 0.48% / 0.39% | 0.52% / 0.42% | 021 |
+| Request to resolved mask | at most 12 cycles | 11 cycles | 11 cycles | 021, bench |
+| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 991.96 | 021 |
+| Coverage / mutants, lane / top | 90% / 85% | 100% / 100%; 30 of 30 / 29 of 30 | the same | 021 |
+| SLVT share, lane / update / top | at most 25% | 8.5% / 7.9% / 12.3% | the same layouts | `make vt-share`, 021 |
+| Utilization at placement, lane / update | 52% / 54% | 53.4% / 55.1% | the same | `make check-LEVEL`, 021 |
+| Channels between partitions | at most 12 um | 5.4 to 5.9 um | the same | 021 |
+| Spare cells, lane / update / top | about 2%, within 25 um | 2.01% / 1.95% / 2.05%; farthest cell 22.4 / 23.1 / 24.4 um; B0 site check fails (above) | the same | `make spare-cells`, `-b0`, 021 |
+| Gates per B0 change | at most 30 | 2 (lane), 26 (top) | the same | 021 |
+| Placed cells, lane / update / top | about 21,000 / 19,000 / 10,000 | 18,356 / 8,440 / 21,329; 63,736 logic cells in all levels | the same | 021 |
+| Router, DRC and LVS | clean | clean at every level | the same | 021 |
+| B0 base layers and placement | no difference below M1; no cell added, removed, moved or resized | 0 of 17 / 18 layers differ; 0 cells changed or gained | the same layouts | `make layer-compare`, `placement-checks-b0`, 021 |
+| Scan chains | every chain shifts | 12 chains flushed (A0 and B0) | the same | `make scan-flush`, `-b0`, 021 |
 
 'The same' means the figure was measured again on B0 and equals A0's.
 
@@ -209,10 +211,9 @@ for B0 `make equivalence-b0-LEVEL`, `eco-report-LEVEL`, `layer-compare`,
 `SIGNOFF_ARGS=--record` writes the figures into `runs/signoff.csv`. It signs
 off ten configurations, each level of both revisions at both grades, three
 partition runs and two top runs at a time, so that a 47 GB machine holds
-them (run 018). On 15 cores, the layouts took 20 minutes and the six
-partition runs 50 minutes from a clean checkout, and the four top runs
-took about 60 minutes for each pair (run 019); about three hours in all
-with the own checks. `make
-handoff` then copies both revisions' hand-off folders into `build/handoff`
+them (run 018). On 15 cores, from a clean checkout, `make signoff` took
+3 hours in run 021: the layouts 5 minutes, the six partition runs 25, the
+two pairs of top runs 47 and 42, the own checks 61 (peak memory 28 GB).
+`make handoff` then copies both revisions' hand-off folders into `build/handoff`
 (`doc/integration.rst`, section 5). `build/` may be a link to a cache
 folder.
