@@ -203,6 +203,7 @@ TOP_CTS_INPUTS   = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_pre_cts.tcl $(FLOW_SCRIPTS)
                    $(FLOW_SCRIPTS)/top_scan_wires.tcl $(TOP_FLOW_SDC)
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/top_route_repair.tcl \
                    $(FLOW_SCRIPTS)/top_route_eco.tcl $(FLOW_SCRIPTS)/rc_extract.tcl $(FLOW_SCRIPTS)/eco_ends.tcl \
+                   $(FLOW_SCRIPTS)/spare_neighbour.tcl \
                    $(call SDC_FUNC,$(TOP_LEVEL))
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_final_rc.tcl $(TOP_PARTITION_GDS)
 

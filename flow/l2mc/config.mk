@@ -68,9 +68,12 @@ export POST_RESIZE_TCL        = $(PARTITION_FLOW_DIR)/scripts/top_post_resize.tc
 export LEVEL_KIND             = top
 export SPARE_GROWTH           = 1.422
 export SPARE_FLOP_GROUPS      = u_axi_regs.status_*:axi_clk u_command.*:clk
-# A second cluster beside the status registers, for B0 change 2's gate list
-# (spares.tcl): off, since the top built with it missed timing (run 020).
-export SPARE_NEIGHBOUR        = 0
+# A neighbour cluster beside the status registers holds B0 change 2's gate
+# list. It goes into free row space after the tree and repair
+# (spare_neighbour.tcl), so that the tree is the one built without it; put
+# in at global placement instead, it moved the tree and the top missed
+# 1.3 GHz (run 020).
+export SPARE_NEIGHBOUR        = 1
 export SCAN_CHAIN_CLOCKS      = 10:clk 11:axi_clk
 
 # ===========================================================================

@@ -40,9 +40,10 @@ set spare_clock  clk
 # sticky status bit and its read (the first eleven) and the lanes' mask
 # select gated with the aliased flag (NOR2, or INV and AND2, and a BUF for
 # the mask's fan-out). The top's clusters hold six or seven gates each, and
-# the status registers' flop cluster and the next in rank (a neighbour put
-# beside it where SPARE_NEIGHBOUR is on) share the status bit's set between
-# them. The fill gates then repeat until the budget is spent.
+# the status registers' flop cluster and the next in rank share the status
+# bit's set between them; the top also gets a neighbour cluster holding the
+# whole set after the tree (spare_neighbour.tcl). The fill gates then repeat
+# until the budget is spent.
 set spare_gates {NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 NAND3x1 NOR3x1 AO21x1
                  INVx1 NAND2x1 NOR2x1 BUFx2 AND2x2 OR2x2 XOR2x1 BUFx4}
 set spare_fill  {NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 BUFx2}
@@ -537,8 +538,6 @@ foreach centre $judged {
 # takes the flops, clocked like that group.
 set flop_clock [dict create]
 set flop_sites {}
-set group_centres {}
-set neighbour -1
 if { !$top_level } {
   for {set index 0} {$index < [llength $sites]} {incr index} {
     dict set flop_clock $index $spare_clock
@@ -574,56 +573,7 @@ foreach group $flop_groups {
   }
   dict set flop_clock $nearest $clock_port
   lappend flop_sites $nearest
-  lappend group_centres [list $gx $gy]
   puts [format "spares: cluster %d holds the %s flops, %.1f um from %s" $nearest $clock_port $nearest_distance $pattern]
-}
-
-# The top's clusters lie some 40 um apart, and the status bit's gates take
-# two of them (its flop cluster and the next in rank), so the second one
-# could fall beyond the 25 um reach of the status registers. The first
-# group's flop cluster therefore gets a neighbour of its own: one more site
-# at the free row place nearest that group's registers, which the ranking
-# below puts second. It adds to the share what one cluster holds.
-# SPARE_NEIGHBOUR turns it on (1) or off (0, the default). The one cluster
-# more moves the placement that the top's clock tree and repair start from:
-# the top built with it (run 020) missed setup at SS by 17.3 ps and hold at
-# FF by 1.6 ps at 1.3 GHz, so the top is built without it until its next
-# base-layer build closes with it.
-set spare_neighbour [expr { [info exists ::env(SPARE_NEIGHBOUR)] ? $::env(SPARE_NEIGHBOUR) : 0 }]
-if { $spare_neighbour ni {0 1} } {
-  error "spares: SPARE_NEIGHBOUR is $spare_neighbour, not 0 or 1"
-}
-if { $top_level && $spare_neighbour } {
-  lassign [lindex $group_centres 0] gx gy
-  set best {}
-  set best_distance 1e18
-  dict for {row_y row_list} $rows_at {
-    if { abs($row_y / $units - $gy) > 2.0 * $spare_reach } {
-      continue
-    }
-    foreach row $row_list {
-      set place [free_place $row [expr { $gx * $units }] $width 2000]
-      if { $place eq "" } {
-        continue
-      }
-      lassign [site_centre $place $width] sx sy
-      set distance [expr { hypot($sx - $gx, $sy - $gy) }]
-      if { $distance < $best_distance } {
-        set best_distance $distance
-        set best $place
-      }
-    }
-  }
-  if { $best eq "" } {
-    error "spares: no free row place next to [lindex [lindex $flop_groups 0] 0]"
-  }
-  lappend sites $best
-  set neighbour [expr { [llength $sites] - 1 }]
-  for {set line 0} {$line < $spare_rows} {incr line} {
-    dict lappend taken [expr { [lindex $best 1] + $line * $row_height }] [list [lindex $best 0] [expr { [lindex $best 0] + $width }]]
-  }
-  puts [format "spares: cluster %d stands next to the %s flops, %.1f um from %s" [expr { [llength $sites] - 1 }] \
-    [lindex [lindex $flop_groups 0] 1] $best_distance [lindex [lindex $flop_groups 0] 0]]
 }
 
 # ===========================================================================
@@ -640,7 +590,7 @@ if { $top_level && $spare_neighbour } {
 set order {}
 for {set index 0} {$index < [llength $sites]} {incr index} {
   set distance 0.0
-  if { $top_level && $index != $neighbour } {
+  if { $top_level } {
     lassign [site_centre [lindex $sites $index] $width] sx sy
     lassign [site_centre [lindex $sites [lindex $flop_sites 0]] $width] fx fy
     set distance [expr { hypot($sx - $fx, $sy - $fy) }]
@@ -672,20 +622,6 @@ foreach entry [lsort -real -index 1 $order] {
 dict for {index entry} $cluster_gates {
   if { [cluster_span [lindex $entry 0]] > $width } {
     error "spares: cluster $index outgrows its site"
-  }
-}
-
-# The status bit's gates, the first eleven of the list but the AO21 (the
-# read data's), must lie in the flop cluster and its neighbour (lsort is
-# stable: the neighbour, at distance 0 too, follows the flop cluster).
-if { $neighbour >= 0 } {
-  set held [concat [lindex [dict get $cluster_gates [lindex $flop_sites 0]] 0] [lindex [dict get $cluster_gates $neighbour] 0]]
-  foreach gate [lsearch -all -inline -not -exact [lrange $spare_gates 0 10] AO21x1] {
-    set found [lsearch -exact $held ${gate}_ASAP7_75t_R]
-    if { $found < 0 } {
-      error "spares: the status registers' two clusters lack a $gate"
-    }
-    set held [lreplace $held $found $found]
   }
 }
 

@@ -41,3 +41,11 @@ foreach corner {slow fast} {
 # ===========================================================================
 
 source [file dirname [info script]]/top_route_eco.tcl
+
+# ===========================================================================
+# Spares
+# ===========================================================================
+
+# B0 change 2's neighbour cluster goes into the free row space of the routed
+# top, and only its tie net is routed.
+source [file dirname [info script]]/spare_neighbour.tcl
