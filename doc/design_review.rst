@@ -285,7 +285,7 @@ case, the fix and the run that covers it.
        flat timing checks 200 ps at 769 ps and 264 ps at 833 ps, and B0's
        changed paths are reported and signed off at both grades.
      - flat timing of A0 at both grades, and flat timing and the changed
-       path report of B0 at both grades (runs/016, runs/019, runs/021)
+       path report of B0 at both grades (runs/016, runs/019, runs/021, runs/022)
    * - S2
      - The west ports keep a window of about 15 ps between setup at SS and
        hold at FF at 833 ps; at 769 ps the 22 ps loss gives -19.7 ps of
@@ -298,7 +298,7 @@ case, the fix and the run that covers it.
        their own, and the west request registers get their own tree, set
        ahead of the top's mean latency.
      - the measurement of release 1.1 at 1.3 GHz (runs/016) and the rebuilt
-       top's sign-off at both grades (runs/017, runs/019, runs/021)
+       top's sign-off at both grades (runs/017, runs/019, runs/021, runs/022)
    * - S3
      - RTL, constraint or placement changes give a new A0, so release 1.1's
        B0 patches, spare choice, proofs and frozen table no longer describe
@@ -309,7 +309,7 @@ case, the fix and the run that covers it.
        again by the ECO scripts on the new routed A0, proved, layer-compared
        and placement-checked. Release 1.1 stays buildable at its commit.
      - B0's equivalence proofs, layer comparison and placement checks of
-       release 1.2 (runs/021)
+       release 1.2 (runs/021, runs/022)
    * - S4
      - A partition port budget re-split at 1.3 GHz can give a partition port
        more internal time than the 1.2 GHz split does, so a lane that
@@ -319,7 +319,7 @@ case, the fix and the run that covers it.
        64 ps (plan, section 10.1), in one set of constraints selected by
        ``L2MC_GRADE``.
      - the partitions' sign-off at both grades, and flat timing at both
-       grades (runs/016, runs/019, runs/021)
+       grades (runs/016, runs/019, runs/021, runs/022)
    * - S5
      - At 1.3 GHz an ``axi_clk`` path loses 128 ps, the AXI ports 76 ps,
        the east ports 35 ps and the west ports 22 ps, so a screen of 64 ps

@@ -230,7 +230,7 @@ holds several corners mixes their latencies in the generated ``axi_clk``.
 6 Power grid
 ============
 
-Release 1.2 (runs 019 and 021, with the same figures) changes the figures
+Release 1.2 (runs 019, 021 and 022, with the same figures) changes the figures
 below: the block draws 199.2 mW at 1.2 GHz and 215.4 mW at 1.3 GHz on the
 bench's workload (a lane 46.0 and 49.8 mW, the update partition 8.4 and
 9.0 mW), and the top's grid drops
@@ -285,12 +285,14 @@ workload with more updates draws more.
 7 Revision B0
 =============
 
-In release 1.2 (runs 019 and 021, with the same figures), B0 was made
+In release 1.2 (runs 019, 021 and 022), B0 was made
 again on the rebuilt A0: ``l2mc_lane-b0`` and ``l2mc_lane_1300-b0`` PASS, ``l2mc-b0`` and ``l2mc_1300-b0`` OPEN on the
 drop's 'tool:' rows only, setup +26.5 ps (1.2 GHz) and +4.5 ps (1.3 GHz),
-hold +3.9 ps; the changed paths keep 82.6 ps (merge) and 233.4 ps (status
-read) at 769 ps and 146.6 ps and 297.4 ps at 833 ps by flat timing
-(run 021); 2 spares in each lane and 26 in the top.
+hold +3.9 ps; the changed paths keep 82.6 ps (merge) and 232.9 ps (status
+read) at 769 ps and 146.6 ps and 296.9 ps at 833 ps by flat timing
+(run 022; 233.4 ps and 297.4 ps in run 021); 2 spares in each lane and 26
+in the top, seven of them from a spare cluster that run 022 adds beside the
+status registers.
 The table at the end of this section gives release 1.1's figures (run 015).
 
 B0 is A0 with two changes, each made in metal from spare cells placed in A0

@@ -382,7 +382,11 @@ Change  Logic                                Spare cells
 Every lane cluster holds change 1's gates. In the top each cluster holds a
 different stretch of the gate list, starting nearest the status registers,
 so that the two or three clusters there hold change 2's flop and gates
-between them.
+between them. Since the top's clusters stand some 40 um apart, one more
+cluster of change 2's ten gates (all but the flop) and a tie cell is put
+into free row space beside the status registers once the top is routed
+and repaired, so that it moves neither a cell nor the clock tree, and only
+its tie net is routed (``flow/scripts/spare_neighbour.tcl``, run 022).
 
 The B0 stepping is prepared in A0. The aliased-MAC flag already reaches the
 merge stage, so change 1 only alters the mask select there. The insert result
@@ -407,19 +411,20 @@ reconnected. The group select becomes ``use_group & ~merge_aliased`` through an 
 
 Change 2 needed 26 gates. No net of the A0 top carries the decoded
 ``CMD_STATUS`` write address, so the clear decodes the write address, strobe
-and data bit in 13 gates. Three AOI21 and three OAI21 spares stand in for
-NOR2 and NAND2 gates where those kinds had run out near the site. The flag's
+and data bit in 13 gates. AOI21 and OAI21 spares stand in for NOR2 and
+NAND2 gates where those kinds had run out near the site. The flag's
 read is gated by the register port's reset, because the spare flop has no
 reset pin and is cleared synchronously.
 
-The cells used are listed below by kind.
+The cells used are listed below by kind (run 022, on the top with the
+neighbour cluster, which gave seven of them).
 
 ======  =====================================================  ==========
 Change  Spare cells used                                       Gates
 ======  =====================================================  ==========
 1       INV 1, NAND2 1 in each lane                            2
-2       SDFH 1, NOR3 1, NAND3 1, AOI21 5, OAI21 3, NAND2 5,    26
-        NOR2 7, INV 3
+2       SDFH 1, NOR3 1, NAND3 1, AOI21 4, OAI21 2, NAND2 6,    26
+        NOR2 8, INV 3
 ======  =====================================================  ==========
 
 10 Speed grades

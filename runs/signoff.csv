@@ -2,7 +2,7 @@ name,figure,value
 l2mc,bench_cycles,13546
 l2mc,bench_lane_lookups_per_kcycle,991.96
 l2mc,bench_latency_cycles,11
-l2mc,cell_area_um2,2723.46
+l2mc,cell_area_um2,2724.49
 l2mc,core_area_um2,159424
 l2mc,die_area_um2,160332
 l2mc,excepted_endpoints,8
@@ -14,11 +14,11 @@ l2mc,power_mw,199.205
 l2mc,setup_slack_ns,0.026544
 l2mc,synth_cells,9567
 l2mc,timed_endpoints,14220
-l2mc,wire_length_um,301631
+l2mc,wire_length_um,301634
 l2mc-b0,bench_cycles,13546
 l2mc-b0,bench_lane_lookups_per_kcycle,991.96
 l2mc-b0,bench_latency_cycles,11
-l2mc-b0,cell_area_um2,2723.46
+l2mc-b0,cell_area_um2,2724.49
 l2mc-b0,core_area_um2,159424
 l2mc-b0,die_area_um2,160332
 l2mc-b0,excepted_endpoints,8
@@ -30,11 +30,11 @@ l2mc-b0,power_mw,199.13
 l2mc-b0,setup_slack_ns,0.026544
 l2mc-b0,synth_cells,9588
 l2mc-b0,timed_endpoints,14222
-l2mc-b0,wire_length_um,303266
+l2mc-b0,wire_length_um,302664
 l2mc_1300,bench_cycles,13546
 l2mc_1300,bench_lane_lookups_per_kcycle,991.96
 l2mc_1300,bench_latency_cycles,11
-l2mc_1300,cell_area_um2,2723.46
+l2mc_1300,cell_area_um2,2724.49
 l2mc_1300,core_area_um2,159424
 l2mc_1300,die_area_um2,160332
 l2mc_1300,excepted_endpoints,8
@@ -46,11 +46,11 @@ l2mc_1300,power_mw,215.429
 l2mc_1300,setup_slack_ns,0.004544
 l2mc_1300,synth_cells,9567
 l2mc_1300,timed_endpoints,14220
-l2mc_1300,wire_length_um,301631
+l2mc_1300,wire_length_um,301634
 l2mc_1300-b0,bench_cycles,13546
 l2mc_1300-b0,bench_lane_lookups_per_kcycle,991.96
 l2mc_1300-b0,bench_latency_cycles,11
-l2mc_1300-b0,cell_area_um2,2723.46
+l2mc_1300-b0,cell_area_um2,2724.49
 l2mc_1300-b0,core_area_um2,159424
 l2mc_1300-b0,die_area_um2,160332
 l2mc_1300-b0,excepted_endpoints,8
@@ -58,11 +58,11 @@ l2mc_1300-b0,exceptions,10
 l2mc_1300-b0,hold_slack_ns,0.003869
 l2mc_1300-b0,max_delays_ns,2.307
 l2mc_1300-b0,period_ns,0.769
-l2mc_1300-b0,power_mw,215.349
+l2mc_1300-b0,power_mw,215.348
 l2mc_1300-b0,setup_slack_ns,0.004544
 l2mc_1300-b0,synth_cells,9588
 l2mc_1300-b0,timed_endpoints,14222
-l2mc_1300-b0,wire_length_um,303266
+l2mc_1300-b0,wire_length_um,302664
 l2mc_lane,bench_cycles,13546
 l2mc_lane,bench_lane_lookups_per_kcycle,991.96
 l2mc_lane,bench_latency_cycles,11
