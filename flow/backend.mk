@@ -27,7 +27,6 @@ views_dir            = $(FLOW_BUILD)/$(1)/views
 # what flat timing reads worse than the block alone) at the grade it builds
 # at, 554 ps at 1.3 GHz; the views' copy and sign-off's constraints leave it
 # out.
-FLOW_CLOCK_PERIOD     = $(if $(filter 1200,$(FLOW_GRADE)),833,769)
 FLOW_RESERVE_l2mc_lane = set_max_delay $(shell expr $(FLOW_CLOCK_PERIOD) - 215) \
   -from [get_cells {u_merge.group_mask* u_merge.use_group* u_merge.merge_base* u_merge.merge_aliased*}] \
   -to [get_cells {u_queue.g_entry*}]

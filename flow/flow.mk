@@ -46,7 +46,7 @@ define trial_constraints
 $(call SDC_TRIAL,$(1)):
 	@mkdir -p $$(dir $$@)
 	@{ echo '# trial constraints: clock, uncertainty and derates only'; \
-	   echo 'create_clock -name clk -period 833 [get_ports clk]'; \
+	   echo 'create_clock -name clk -period $(FLOW_CLOCK_PERIOD) [get_ports clk]'; \
 	   echo 'set_clock_uncertainty -setup 25 [get_clocks clk]'; \
 	   echo 'set_clock_uncertainty -hold 8 [get_clocks clk]'; \
 	   echo 'set_timing_derate -early 0.95'; \

@@ -29,6 +29,9 @@ NUM_CORES          ?= 4
 FLOW_GRADE         := 1300
 export L2MC_GRADE  ?= 1300
 
+# The clock period of the grade that the flow builds at, in ps.
+FLOW_CLOCK_PERIOD  := $(if $(filter 1200,$(FLOW_GRADE)),833,769)
+
 # ===========================================================================
 # Levels
 # ===========================================================================

@@ -215,9 +215,15 @@ if { [info exists ::env(CLOCK_LATENCY_TARGET)] } {
 # SLVT cell, which needs 25 ps less setup, and drives the leaves of its
 # branch itself, in place of the branch's root buffer. Its clock pin then
 # gets buffers until the enable meets the margin, or until its registers
-# come as late after the mean arrival as port registers may (41.7 ps, 5% of
-# the period, with 6 ps kept for routing).
-set gate_bar    35.0
+# come as late after the mean arrival as port registers may: 5% of the clock
+# period that the flow builds at, with 6 ps kept for routing (32.45 ps at
+# 769 ps, 35.65 ps at 833 ps).
+set clock_period [get_property [get_clocks clk] period]
+if { $clock_period < 500.0 || $clock_period > 1000.0 } {
+  error "cts_repair: clock period $clock_period ps is not a grade's"
+}
+set gate_bar    [expr { 0.05 * $clock_period - 6.0 }]
+puts [format "cts_repair: clock-gate latency bar %.2f ps at a period of %.1f ps" $gate_bar $clock_period]
 set gate_buffer BUFx2_ASAP7_75t_SL
 
 proc gated_clock_pins { net } {
