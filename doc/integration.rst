@@ -113,8 +113,10 @@ Commands are issued one at a time through ``CMD_DATA0``, ``CMD_DATA1`` and
 before the IP groups that share it are inserted with the MAC update bit set,
 and that bit must only be set where the named MAC location holds the group's
 MAC. VLAN rows are written whole, so software keeps a copy of the VLAN table.
-At most one table write reaches the lanes every 125 cycles, so a command takes
-at least 125 cycles of ``clk`` for each row it writes.
+At most one table write reaches the lanes every 125 cycles, so the row writes
+of one command, and of consecutive commands, are at least 125 cycles of
+``clk`` apart, and a command that writes n rows takes at least 125 (n - 1)
+cycles.
 
 5 Hand-off
 ==========

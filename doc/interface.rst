@@ -245,8 +245,11 @@ No request or result is lost or repeated, whatever the pattern of
 ------------
 
 Software writes the arguments to ``CMD_DATA0`` and ``CMD_DATA1``, then writes
-``CMD``, which issues the command. One command runs at a time. It ends with a
-result code in ``CMD_STATUS``. The commands and their fields are below.
+``CMD``, which issues the command. One command runs at a time. A command ends
+within 796 cycles of ``clk`` of its ``CMD`` write, counted from the edge of
+``clk`` that transfers the ``CMD`` write to the edge that stores its result in
+``CMD_STATUS``. It ends with a result code in ``CMD_STATUS``. The commands and
+their fields are below.
 
 ======  ==============  =================================================================
 Opcode  Command         Fields
@@ -350,10 +353,13 @@ The outcomes where two requests meet on one resource are below.
 Case                               Outcome
 =================================  ===================================================
 lookup against a write slot        the lookup returns the old or the new entry, and
-                                   the order is free; a lookup may see a new IP entry
-                                   with the old group mask of its index, and, during
-                                   an insert or delete with CMD[5] set, either of the
-                                   IP and MAC tables updated without the other
+                                   the order is free; every lane applies a write at
+                                   the same edge, and a lane's later lookups never
+                                   return an older entry than its earlier ones; a
+                                   lookup may see a new IP entry with the old group
+                                   mask of its index, and, during an insert or delete
+                                   with CMD[5] set, either of the IP and MAC tables
+                                   updated without the other
 lookup against a relocation move   the lookup finds the key in one or two places and
                                    never misses it; both copies carry one mask index
 two commands                       the second ``CMD`` write is refused with SLVERR
@@ -414,6 +420,8 @@ both valids are seen. BVALID rises after the next edge, so the response can be
 transferred at the second edge after the address. ARREADY and RVALID follow
 the same timing for reads. A read and a write
 are in the same cycle when their address transfers fall on the same edge.
+A read returns the value that the register holds just after the edge that
+transfers its address, so it sees every write transferred at an earlier edge.
 
 ``ECC_INJECT`` is a test feature. While an enable is set, the named bit is
 inverted in the lanes' copy of the entry that an IP insert writes for its own
@@ -427,7 +435,14 @@ reset value is 0.
 
 Each reset is asserted asynchronously at its pin and takes effect through a
 two-stage synchronizer in its own clock domain. A reset must be held for at
-least four cycles of its clock. The effect of each reset alone is below.
+least four cycles of its clock. ``rst_n`` takes effect at the fifth rising
+edge of ``clk`` after it falls: every request transferred after the fall is
+dropped with those in flight, ``reqL_ready`` and ``resL_valid`` are low after
+that edge, and the register port takes no transfer after the sixth edge.
+``axi_rst_n`` takes effect at the fourth rising edge of ``axi_clk`` after it
+falls: BVALID and RVALID are low after it, a response not taken by then is
+dropped, and a write transferred before ``axi_rst_n`` falls takes effect. The
+effect of each reset alone is below.
 
 ==============  ======================================================================
 Reset           Effect
@@ -454,13 +469,16 @@ normally. A ``CMD`` write accepted then, or a command whose completion had not
 yet reached ``CMD_STATUS``, ends with result ``aborted``. ``CMD_DATA0``,
 ``CMD_DATA1``, ``CMD`` and ``ECC_INJECT`` are cleared by ``axi_rst_n`` only.
 
-After ``rst_n`` rises at the pin, the lanes take requests from the 264th
-cycle of ``clk``, after the synchronizer, the distribution registers and the
-256-cycle clear, and the register port's ready signals follow within four
-cycles of ``clk``. After ``axi_rst_n`` rises, the first transfer is taken at
-the fifth edge of ``axi_clk``. Bits of ``CMD_DATA0`` and ``CMD_DATA1`` outside
-the command's fields are ignored, and so are CMD[25:21] of a profile write.
-The counters count each event in the cycle that the lane reports it.
+After ``rst_n`` rises at the pin, the first request can be transferred at the
+265th rising edge of ``clk``, counting the first edge that samples ``rst_n``
+high as the first; the synchronizer, the distribution registers and the
+256-cycle clear come first. The register port's ready signals follow within
+four cycles of ``clk``. After ``axi_rst_n`` rises, the first transfer is
+taken at the fifth edge of ``axi_clk``. Bits of ``CMD_DATA0``, ``CMD_DATA1``
+and ``CMD`` outside the command's fields are ignored. A lookup is counted at
+the edge of ``clk`` after which its result can first be valid at the pins, or
+earlier where results are held up, and a counter read returns the counts as
+they stand after the edge of ``clk`` that follows its address transfer.
 
 No port accepts a transfer while the logic behind it is in reset: ``reqL_ready``
 is low while the core is in reset and during the clear, and the register port's
@@ -496,16 +514,16 @@ so the result word tells the case apart. The source port's bit is then
 cleared as in A0. The outcomes of a lookup in both revisions are below,
 where ``group`` is the group mask of the entry that hits.
 
-==========================  =====  ==================  ==================  =======
-Case                        Class  Mask in A0          Mask in B0          Aliased
-==========================  =====  ==================  ==================  =======
-IP hit, any MAC alias count 0      ``group | router``  ``group | router``  0
-IP miss, MAC count 0        1      ``group | router``  ``group | router``  0
-IP miss, MAC count 1        1      ``group | router``  ``group | router``  0
-IP miss, MAC count 2        1      ``group | router``  ``router``          1
-IP miss, MAC count 32       1      ``group | router``  ``router``          1
-Both miss                   2      as section 4.1      as section 4.1      0
-==========================  =====  ==================  ==================  =======
+============================  =====  ==================  ==================  =======
+Case                          Class  Mask in A0          Mask in B0          Aliased
+============================  =====  ==================  ==================  =======
+IP hit, any MAC alias count   0      ``group | router``  ``group | router``  0
+IP miss, MAC count 0          1      ``group | router``  ``group | router``  0
+IP miss, MAC count 1          1      ``group | router``  ``group | router``  0
+IP miss, MAC count 2          1      ``group | router``  ``router``          1
+IP miss, MAC count 32         1      ``group | router``  ``router``          1
+Both miss                     2      as section 4.1      as section 4.1      0
+============================  =====  ==================  ==================  =======
 
 The alias count is the one that the MAC entry read for the lookup holds. A
 lookup that meets a table write follows section 5.5 in both revisions, with
