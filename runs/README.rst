@@ -635,6 +635,36 @@ cause and the fix.
      - 0
      - 21,340
      - 2,724
+   * - 023
+     - ``l2mc_lane``
+     - release 1.2, clock-gate bar from the flow's period; clean clone: sign-off PASS at both grades, A0 and B0
+     - +15.4
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 18,356
+     - 3,323
+   * - 023
+     - ``l2mc_update``
+     - release 1.2, clean clone: sign-off PASS at both grades
+     - +18.3
+     - 0
+     - +12.8
+     - 
+     - 0
+     - 8,440
+     - 1,247
+   * - 023
+     - ``l2mc``
+     - release 1.2, clean clone: sign-off OPEN (tool) at both grades, A0 and B0; 1.3 GHz figures
+     - +4.5
+     - 0
+     - +3.9
+     - 
+     - 0
+     - 21,340
+     - 2,724
 
 2 RTL freeze
 ============
@@ -671,3 +701,4 @@ outlines stay as the specified utilization gave them at placement:
    020_spare_neighbour
    021_release_1_2_clean
    022_spare_neighbour_routed
+   023_gate_bar_period

@@ -18,7 +18,8 @@ pins on the east edge. The routed [lane](doc/images/l2mc_lane_routed.png)
 (255.1 x 106.4 um) and [update partition](doc/images/l2mc_update_routed.png)
 (151.7 x 86.9 um) are drawn beside it in `doc/images`, with their SRAMs in
 green, the standard cells in grey and the pins as triangles on the edges;
-`make pictures` draws all three from the final layouts (run 022).
+`make pictures` draws all three from the final layouts (run 022, whose
+layouts run 023 built again unchanged).
 
 ## Status: release 1.2
 
@@ -32,16 +33,17 @@ registers have a tree of their own set about 20 ps ahead of the top's mean
 (plan, section 10.3; runs 016 and 017). B0 was made again by the ECO scripts
 on the new routed A0.
 
-The figures below come from run 022 (`runs/022_spare_neighbour_routed.rst`):
+The figures below come from run 023 (`runs/023_gate_bar_period.rst`):
 one `make -j2 signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-`1f05b24`, with an empty build folder, built every layout of A0 and B0,
+`bd66cba`, with an empty build folder, built every layout of A0 and B0,
 signed off the ten configurations, ran every own check of both revisions
 (all passed; `make signoff` exited with 0), and was followed by `make
-handoff`: 2 hours and 55 minutes on 15 cores. Against run 021 (commit
-`5590eb6`, `runs/021_release_1_2_clean.rst`) the top holds one more spare
-cluster, put into the routed layout beside the status registers (below);
-every slack and drop figure is the same. Later commits change only
-documents.
+handoff`: about 5 hours 40 minutes on 15 cores. The partitions' clock-tree repair holds a
+clock gate on a late enable to 5% of the flow's clock period less 6 ps
+(32.45 ps at 769 ps); no gate of either partition needs buffers there, so
+every layout and every recorded figure equals that of run 022 (commit
+`1f05b24`, `runs/022_spare_neighbour_routed.rst`). Later commits change
+only documents.
 
 | Configuration | Verdict | Setup at SS / hold at FF | Power (typical, workload) | Goal |
 |---|---|---|---|---|
@@ -63,7 +65,7 @@ setup paths start at a port, whose internal time is the same at both grades
 (plan, section 10.1), so their setup slack is the same at both grades.
 
 The tops are open only on the static drop, under rows of `signoff/pending`
-whose reason starts with 'tool:'. Tried again in run 022, the command's
+whose reason starts with 'tool:'. Tried again in run 023, the command's
 analysis (version 1.6d) still draws each partition's power at one M1 node
 at the partition's centre (145.26 um, at each lane's height), and reads
 2.51% (VDD) and 2.85% (VSS) at 1.2 GHz, 2.72% and 3.09% at 1.3 GHz, on
@@ -73,6 +75,12 @@ at 1.2 GHz and 0.77% and 0.82% at 1.3 GHz (limit 1.0%).
 
 Open and known weak points, and what was mended, each written down with its reason:
 
+- Mended: the partitions' clock-tree repair held clock gates on late
+  enables to a fixed 35.0 ps after the mean arrival, 5% of 833 ps less 6 ps,
+  which left 3.45 ps for routing at the 769 ps that the flow builds at.
+  Since commit `bd66cba` the bar is 5% of the flow's clock period less
+  6 ps (32.45 ps); no gate of either partition needs buffers, so it
+  changed no layout (run 023).
 - Mended: B0 change 2's spares. In runs 019 to 021 `make spare-cells` and
   `spare-cells-b0` failed, since the plan's gate list for the status flag
   needed a second cluster 33.5 um from the status registers (limit 25 um).
@@ -85,11 +93,11 @@ Open and known weak points, and what was mended, each written down with its reas
   cluster 14.3 um), and the top's timing is that of run 021 (run 022).
 - `make eco-report-l2mc-1200`, which in run 019 built the layouts again
   at 1.2 GHz and stopped in the B0 ECO, reports on the signed-off layout
-  since commits `13729e6` and `d8b03a7` (run 020): in run 022 the B0
+  since commits `13729e6` and `d8b03a7` (run 020): in run 023 the B0
   top's changed paths keep +124.8 ps of setup at SS and +73.3 ps of hold
   at FF at 1.2 GHz, +60.8 / +73.3 ps at 1.3 GHz; the lane's +133.3 /
   +141.2 ps and +69.3 / +141.2 ps.
-- Every own check of both revisions ran and passed in run 022, `layer-compare` (no
+- Every own check of both revisions ran and passed in run 023, `layer-compare` (no
   difference below M1 at the lane and the top) and `placement-checks-b0`
   (no placed cell changed or gained) among them, and `make handoff`.
 - The top's margins are thin at 1.3 GHz (+4.5 / +3.9 ps); its registers'
@@ -102,27 +110,27 @@ Open and known weak points, and what was mended, each written down with its reas
 
 | Target | Specification | 1.2 GHz grade | 1.3 GHz grade | Run |
 |---|---|---|---|---|
-| Power, lane / update / block | 50.0 / 18.0 / 225.0 mW; 54.2 / 19.5 / 243.8 mW | 46.0 / 8.4 / 199.2 mW (B0 46.0 / 199.1) | 49.8 / 9.0 / 215.4 mW (B0 49.8 / 215.3) | 022 (estimates) |
-| Setup at SS, lane / update / top | slack >= 0 | +15.4 / +18.3 / +26.5 ps | +15.4 / +18.3 / +4.5 ps | 022 |
-| Hold at FF, lane / update / top | slack >= 0 | +8.2 / +12.8 / +3.9 ps | the same | 022 |
-| Flat timing, SS setup / FF hold | slack >= 0 | +26.5 / +3.9 ps (B0 the same) | +4.5 / +3.9 ps (B0 the same) | `make flat-timing`, `-1200`, `flat-timing-b0`, `-1200`, 022 |
-| B0 reserve in A0, merge / status | 200 ps at 769 ps (264 ps at 833 ps) | 318.7 / 297.0 ps | 254.7 / 233.0 ps | `make flat-timing`, 022 |
-| B0 changed paths, merge / status, setup SS | slack >= 0 | 146.6 / 296.9 ps flat; lane +133.3 ps, top +124.8 ps | 82.6 / 232.9 ps flat; lane +69.3 ps, top +60.8 ps | `make flat-timing-b0`, `-1200`, `eco-report-LEVEL`, 022 |
-| Flow's final top slack against sign-off's | within 0.5 ps | equal within 0.01 ps at SS and FF | equal within 0.01 ps | `make timing-match-l2mc`, `-1200`, 022 |
-| Drop of the top's grid (stand-in), VDD / VSS | 1% | 0.71% / 0.76% (B0 the same) | 0.77% / 0.82% (B0 the same) | `make top-drop`, `-1200`, `-b0`, 022 (estimates) |
-| Drop of each partition's grid, lane / update | 1% | 0.48% / 0.39% | 0.52% / 0.42% | 022 |
-| Request to resolved mask | at most 12 cycles | 11 cycles | 11 cycles | 022, bench |
-| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 991.96 | 022 |
-| Coverage / mutants, lane / top | 90% / 85% | 100% / 100%; 30 of 30 / 29 of 30 | the same | 022 |
-| SLVT share, lane / update / top | at most 25% | 8.5% / 7.9% / 12.3% | the same layouts | `make vt-share`, 022 |
-| Utilization at placement, lane / update | 52% / 54% | 53.4% / 55.1% | the same | `make check-LEVEL`, 022 |
-| Channels between partitions | at most 12 um | 5.4 to 5.9 um | the same | 022 |
-| Spare cells, lane / update / top | about 2%, within 25 um | 2.01% / 1.95% / 2.09%; farthest cell 22.4 / 23.1 / 24.4 um; B0 change 2 within 14.3 um (change 1 4.5 um) | the same | `make spare-cells`, `-b0`, 022 |
-| Gates per B0 change | at most 30 | 2 (lane), 26 (top) | the same | 022 |
-| Placed cells, lane / update / top | about 21,000 / 19,000 / 10,000 | 18,356 / 8,440 / 21,340; 63,736 logic cells in all levels | the same | 022 |
-| Router, DRC and LVS | clean | clean at every level | the same | 022 |
-| B0 base layers and placement | no difference below M1; no cell added, removed, moved or resized | 0 of 17 / 18 layers differ; 0 cells changed or gained | the same layouts | `make layer-compare`, `placement-checks-b0`, 022 |
-| Scan chains | every chain shifts | 12 chains flushed (A0 and B0) | the same | `make scan-flush`, `-b0`, 022 |
+| Power, lane / update / block | 50.0 / 18.0 / 225.0 mW; 54.2 / 19.5 / 243.8 mW | 46.0 / 8.4 / 199.2 mW (B0 46.0 / 199.1) | 49.8 / 9.0 / 215.4 mW (B0 49.8 / 215.3) | 023 (estimates) |
+| Setup at SS, lane / update / top | slack >= 0 | +15.4 / +18.3 / +26.5 ps | +15.4 / +18.3 / +4.5 ps | 023 |
+| Hold at FF, lane / update / top | slack >= 0 | +8.2 / +12.8 / +3.9 ps | the same | 023 |
+| Flat timing, SS setup / FF hold | slack >= 0 | +26.5 / +3.9 ps (B0 the same) | +4.5 / +3.9 ps (B0 the same) | `make flat-timing`, `-1200`, `flat-timing-b0`, `-1200`, 023 |
+| B0 reserve in A0, merge / status | 200 ps at 769 ps (264 ps at 833 ps) | 318.7 / 297.0 ps | 254.7 / 233.0 ps | `make flat-timing`, 023 |
+| B0 changed paths, merge / status, setup SS | slack >= 0 | 146.6 / 296.9 ps flat; lane +133.3 ps, top +124.8 ps | 82.6 / 232.9 ps flat; lane +69.3 ps, top +60.8 ps | `make flat-timing-b0`, `-1200`, `eco-report-LEVEL`, 023 |
+| Flow's final top slack against sign-off's | within 0.5 ps | equal within 0.01 ps at SS and FF | equal within 0.01 ps | `make timing-match-l2mc`, `-1200`, 023 |
+| Drop of the top's grid (stand-in), VDD / VSS | 1% | 0.71% / 0.76% (B0 the same) | 0.77% / 0.82% (B0 the same) | `make top-drop`, `-1200`, `-b0`, 023 (estimates) |
+| Drop of each partition's grid, lane / update | 1% | 0.48% / 0.39% | 0.52% / 0.42% | 023 |
+| Request to resolved mask | at most 12 cycles | 11 cycles | 11 cycles | 023, bench |
+| Lookups per lane per 1,000 cycles | at least 991.7 | 991.96 | 991.96 | 023 |
+| Coverage / mutants, lane / top | 90% / 85% | 100% / 100%; 30 of 30 / 29 of 30 | the same | 023 |
+| SLVT share, lane / update / top | at most 25% | 8.5% / 7.9% / 12.3% | the same layouts | `make vt-share`, 023 |
+| Utilization at placement, lane / update | 52% / 54% | 53.4% / 55.1% | the same | `make check-LEVEL`, 023 |
+| Channels between partitions | at most 12 um | 5.4 to 5.9 um | the same | 023 |
+| Spare cells, lane / update / top | about 2%, within 25 um | 2.01% / 1.95% / 2.09%; farthest cell 22.4 / 23.1 / 24.4 um; B0 change 2 within 14.3 um (change 1 4.5 um) | the same | `make spare-cells`, `-b0`, 023 |
+| Gates per B0 change | at most 30 | 2 (lane), 26 (top) | the same | 023 |
+| Placed cells, lane / update / top | about 21,000 / 19,000 / 10,000 | 18,356 / 8,440 / 21,340; 63,736 logic cells in all levels | the same | 023 |
+| Router, DRC and LVS | clean | clean at every level | the same | 023 |
+| B0 base layers and placement | no difference below M1; no cell added, removed, moved or resized | 0 of 17 / 18 layers differ; 0 cells changed or gained | the same layouts | `make layer-compare`, `placement-checks-b0`, 023 |
+| Scan chains | every chain shifts | 12 chains flushed (A0 and B0) | the same | `make scan-flush`, `-b0`, 023 |
 
 'The same' means the figure was measured again on B0 and equals A0's.
 
@@ -214,7 +222,8 @@ partition runs and two top runs at a time, so that a 47 GB machine holds
 them (run 018). On 15 cores, from a clean checkout, `make signoff` took
 3 hours in run 021 (the layouts 5 minutes, the six partition runs 25, the
 two pairs of top runs 47 and 42, the own checks 61; peak memory 28 GB) and
-2 hours 55 minutes in run 022.
+2 hours 55 minutes in run 022 (about 5 hours 40 minutes in run 023, which
+shared the machine at its start).
 `make handoff` then copies both revisions' hand-off folders into `build/handoff`
 (`doc/integration.rst`, section 5). `build/` may be a link to a cache
 folder.
