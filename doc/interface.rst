@@ -457,7 +457,7 @@ Reset           Effect
                 given.
 ``axi_rst_n``   Resets the register port's own state: registers read 0 (ID, CONFIG,
                 STATUS and the counters aside), pending responses are dropped, and no
-                transfer is accepted while it is asserted. The lanes keep resolving. A
+                transfer is accepted while it is in effect. The lanes keep resolving. A
                 command that is running completes in the update partition, and its
                 result is discarded. ``CMD_STATUS.busy`` reads 1 and ``CMD`` writes are
                 refused with SLVERR until it has completed.
@@ -482,9 +482,10 @@ they stand after the edge of ``clk`` that follows its address transfer.
 
 No port accepts a transfer while the logic behind it is in reset: ``reqL_ready``
 is low while the core is in reset and during the clear, and the register port's
-ready signals are low while either reset is asserted or the clear runs. In the
-first cycle after a reset's effect ends, every port takes transfers as in
-normal operation.
+ready signals are low after the fourth edge of ``axi_clk`` after ``axi_rst_n``
+falls until that reset's effect ends, and after the sixth edge of ``clk`` after
+``rst_n`` falls until the clear ends. In the first cycle after a reset's
+effect ends, every port takes transfers as in normal operation.
 
 8 Scan
 ======
