@@ -665,6 +665,16 @@ cause and the fix.
      - 0
      - 21,340
      - 2,724
+   * - 024
+     - ``l2mc``
+     - the drop check alone, tried again on run 023's build, four top configurations: OPEN (tool), unchanged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 2 RTL freeze
 ============
@@ -702,3 +712,4 @@ outlines stay as the specified utilization gave them at placement:
    021_release_1_2_clean
    022_spare_neighbour_routed
    023_gate_bar_period
+   024_drop_retry

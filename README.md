@@ -65,8 +65,9 @@ setup paths start at a port, whose internal time is the same at both grades
 (plan, section 10.1), so their setup slack is the same at both grades.
 
 The tops are open only on the static drop, under rows of `signoff/pending`
-whose reason starts with 'tool:'. Tried again in run 023, the command's
-analysis (version 1.6d) still draws each partition's power at one M1 node
+whose reason starts with 'tool:'. Tried again in runs 023 and 024 (the
+latter after the command was installed afresh), the command's analysis
+(version 1.6d) still draws each partition's power at one M1 node
 at the partition's centre (145.26 um, at each lane's height), and reads
 2.51% (VDD) and 2.85% (VSS) at 1.2 GHz, 2.72% and 3.09% at 1.3 GHz, on
 both revisions. `make top-drop` and `make top-drop-1200` (and the `-b0`
