@@ -455,10 +455,8 @@ Other ports outside scan shift           417 ps (50%)                 385 ps (50
 Setup and hold uncertainty               25 and 8 ps                  25 and 8 ps
 Scan shift clock                         10 ns                        10 ns
 Power goal, lane / update / block        50.0 / 18.0 / 225.0 mW       54.2 / 19.5 / 243.8 mW
-Stated SRAM power, 256x128 / 256x64 /    1.4 / 0.9 / 0.5 mW           1.52 / 0.98 / 0.54 mW
-256x32
-B0 reserve at the merge stage and on     200 ps at 769 ps, about 264 ps at 833 ps (both grades)
-the status read path
+Stated SRAM power, 256x128 / x64 / x32   1.4 / 0.9 / 0.5 mW           1.52 / 0.98 / 0.54 mW
+B0 reserve, merge and status read paths  about 264 ps                 200 ps
 =======================================  ===========================  ===========================
 
 Each port budget keeps its share of the period, because the parser, the
